@@ -1,0 +1,21 @@
+# Probe analyzer: RTL, testbench, flow and sign-off of pma_slice, pma_fit and pma_top.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+-include flow/flow.mk
+
+.PHONY: help ci docs
+
+help:
+	@echo "make ci        checks that CI runs on every landing"
+	@echo "make docs      builds the documents into build/doc"
+
+ci:
+	scripts/ci.sh
+
+docs:
+	mkdir -p build/doc
+	python3 -m docutils --halt=warning doc/specification.rst build/doc/specification.html
+	python3 -m docutils --halt=warning doc/interface.rst build/doc/interface.html
+	python3 -m docutils --halt=warning doc/design_review.rst build/doc/design_review.html

@@ -1,0 +1,19 @@
+// Two-stage synchronizer for one level signal.
+module pma_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  // No reset: the stages settle within two edges while the domain is in reset.
+  logic stage1_q;
+  logic stage2_q;
+
+  always_ff @(posedge clk) begin
+    stage1_q <= d;
+    stage2_q <= stage1_q;
+  end
+
+  assign q = stage2_q;
+
+endmodule
