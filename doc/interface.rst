@@ -3,7 +3,7 @@ Probe analyzer interface
 
 This note specifies what is seen at the ports of ``pma_top`` and at the ports of
 its two hardened partitions, ``pma_slice`` and ``pma_fit``. The arithmetic
-behind the result fields is in the specification, section "Arithmetic". A
+behind the result fields is in the specification, sections "Slice" and "Fit engine". A
 testbench that drives the ports as described here and compares against the
 reference model needs nothing else.
 
