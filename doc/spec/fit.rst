@@ -1,0 +1,389 @@
+Fit engine
+----------
+
+The fit engine (``pma_fit``) turns the mean channel estimates of one result
+pass into four numbers: group delay, phase, amplitude tilt and level. Each step
+of a pass brings four adjacent subcarriers, x = 4p to 4p + 3, with p counted
+from the step that carries ``est_first``. For every included subcarrier we take
+the phase and the log magnitude of its estimate, unwrap the phase across the
+band, and accumulate least-squares sums of both against x. After ``est_last``
+the sums are captured and a sequential solver fits a straight line to each.
+
+The reference model ``model/fit_arith.py`` is the definition of every result
+bit. It is plain integer Python, and the RTL matches it exactly. The
+sections below describe the same arithmetic for readers of the RTL.
+
+Function
+~~~~~~~~
+
+For an included subcarrier with estimate v = re + j im the engine computes:
+
+- a phase code φ, the angle of v in 2^-16 turn, wrapped to [-0.5, 0.5) turn;
+- a log magnitude code L, 20 log10 \|v\| in 2^-12 dB (\|v\| in sample units),
+  floored at 0.
+
+The unwrapped phase u of the first included subcarrier of a pass is its φ.
+Each later included subcarrier adds to the u of the previous included one the
+difference of their φ codes wrapped to [-0.5, 0.5) turn. An excluded
+subcarrier is skipped and enters no sum. In integer form, with u and the last
+φ both starting at 0 for a pass, every included subcarrier does::
+
+    u = u + wrap16(φ - φ_last)
+    φ_last = φ
+
+Over the included subcarriers the engine accumulates n, Sx = Σx,
+Sxx = Σx², Sy = Σu and Sxy = Σxu for the phase, and Sy and Sxy of L for the
+level. With D = n Sxx - Sx² the four results are exact rational numbers
+rounded once:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Output
+     - Value
+     - Unit
+   * - ``fit_delay``
+     - -(n Sxy - Sx Sy) / D of the phase, times 2^8
+     - 2^-24 turn per subcarrier (1.192 ps)
+   * - ``fit_phase``
+     - (Sxx Sy - Sx Sxy) / D of the phase
+     - 2^-16 turn at x = 0
+   * - ``fit_tilt``
+     - (n Sxy - Sx Sy) / D of the level, times 2^8
+     - 2^-20 dB per subcarrier
+   * - ``fit_level``
+     - (Sxx Sy - Sx Sxy) / D of the level, divided by 2^4
+     - 2^-8 dB at x = 0
+   * - ``fit_count``
+     - n
+     - subcarriers, 0 to 2048
+   * - ``fit_status``
+     - 1 when n < 2, else 0
+     -
+
+Rounding is to nearest with halves away from zero, and the result saturates to
+the 24-bit range (-2^23 to 2^23 - 1). With n < 2 all four values are 0. With
+two or more included subcarriers their positions differ, so D > 0 and there is
+no singular case.
+
+A zero estimate (re = im = 0) of an included subcarrier takes φ = 0 and L = 0.
+L = 0 is also the code of \|v\| = 1, the smallest nonzero magnitude, so a zero
+estimate counts as the quietest possible one. Note that its φ = 0 enters the
+unwrap like any other phase.
+
+Number formats
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Quantity
+     - Width
+     - Scale and range
+   * - Estimate re, im
+     - 16, signed
+     - sample units
+   * - Phase code φ
+     - 16, signed
+     - 2^-16 turn, [-0.5, 0.5) turn
+   * - CORDIC angle
+     - 22, modulo
+     - 2^-22 turn
+   * - CORDIC x register
+     - 18, unsigned
+     - 2 K \|v\| 2^s, at least 2^16 for a nonzero estimate
+   * - Log magnitude L
+     - 19, unsigned
+     - 2^-12 dB, 0 to 93.3 dB
+   * - Unwrapped phase u
+     - 27, signed
+     - 2^-16 turn, \|u\| ≤ 2^26 (1024 turns)
+   * - n, Sx, Sxx
+     - 12, 21, 32, unsigned
+     - at most 2048, 2,096,128 and 2,861,214,720
+   * - Sy, Sxy of the phase
+     - 38, 48, signed
+     - \|Sy\| < 2^37, \|Sxy\| < 2^47
+   * - Sy, Sxy of the level
+     - 30, 40, unsigned
+     - Sy < 2^30, Sxy < 2^40
+   * - Denominator D
+     - 41, unsigned
+     - at most 1,466,015,154,176 (all 2048 included)
+   * - Solver accumulator
+     - 71, signed
+     - every dividend below 2^70
+   * - Outputs
+     - 24, signed
+     - saturated
+
+Phase and magnitude
+~~~~~~~~~~~~~~~~~~~
+
+Each lane folds its estimate into the first octant and normalizes it before a
+vectoring CORDIC:
+
+1. a = \|re\|, b = \|im\|, swap when b > a, so that x0 = max and y0 = min;
+2. both are shifted left by s (0 to 15), the leading zeros of a OR b in 16
+   bits, so that bit 15 of x0 is set;
+3. x = 2 x0 and y = 2 y0 (one guard bit).
+
+The normalization gives every estimate the resolution of a full-scale one,
+which matters for the deep notches of a real channel.
+
+Iterations i = 1 to 15 follow. Iteration i turns clockwise when y ≥ 0:
+x += d round(y / 2^i), y -= d round(x / 2^i) with d = +1 for a clockwise turn
+and -1 otherwise, and round(v / 2^i) = floor((v + 2^(i-1)) / 2^i). The first
+iteration is always clockwise. From iteration 10 on \|y\| < 2^(i-1), so
+round(y / 2^i) is 0 and x keeps its value. The definition leaves x unchanged
+there, and the model checks the bound on every lane it computes. Before
+iteration i the y register has min(18, 21 - i) bits, one more than the
+largest \|y\| over all inputs needs. We checked both on all 1.6 x 10^9
+normalized inputs.
+
+The angle is z = Σ d_i A_i, where A_i = round(2^22 atan(2^-i) / 2π) is the
+table in the model. The phase is rebuilt from the octant. When swapped,
+z becomes 1/4 - z, then 1/2 - z for re < 0, then -z for im < 0. The sum is
+rounded to 16 bits by adding 2^5 and dropping six bits. The RTL sums the
+signed terms as one constant per octant plus the terms whose sign is positive.
+That is the same sum modulo 2^22.
+
+The final x is 2 K \|v\| 2^s with K = 1.16444 (iterations 1 to 15). Its leading
+one is bit 17 or bit 16 (e = 17 or 16). The 6 bits below it select a segment j
+of a 64-entry table F(j) = round(4096 · 20 log10(1 + j/64)), and the next 10
+bits r interpolate:
+
+    L = E(e - s) + F(j) + round((F(j+1) - F(j)) r / 2^10)
+
+E(c) = round(4096 · 20 log10(2^c / (2K))) for c = 1 to 16 removes the guard
+bit, the gain and the shift. L below 0 becomes 0. Because \|v\| ≤ 46,341,
+e - s never exceeds 16.
+
+Unwrap and its range
+~~~~~~~~~~~~~~~~~~~~
+
+The unwrap is right when the true phase change between two consecutive
+included subcarriers, noise included, is less than half a turn. At 50 kHz
+spacing a group delay τ turns the phase by τ · g · 50 kHz between included
+subcarriers g positions apart, so the largest delay handled across a gap of
+g positions is \|τ\| < 0.5 / (g · 50 kHz).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Distance g of consecutive included subcarriers
+     - Largest \|τ\|
+   * - 1 (no exclusion)
+     - 10 µs
+   * - 8
+     - 1.25 µs
+   * - 32
+     - 312 ns
+   * - 128
+     - 78.1 ns
+   * - 512
+     - 19.5 ns
+
+The widest gap of the pass sets the limit. Beyond it the unwrap slips by a
+whole turn at the gap and the fitted delay is wrong. The delay output spans
+±0.5 turn per subcarrier, which is the ±10 µs of adjacent subcarriers, so it
+saturates only in that case.
+
+Pipeline
+~~~~~~~~
+
+Stage k holds the registers written k cycles after a step is presented at the
+ports. The port registers take ``est_*`` directly. A stage holds at most one
+wide carry-propagate adder, or one product written as a carry-save tree, or
+two of the short adders of the late CORDIC iterations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Stage
+     - Lanes (four copies)
+     - Band
+   * - 1
+     - \|re\|, \|im\|
+     -
+   * - 2
+     - octant, leading zeros
+     -
+   * - 3
+     - normalization, iteration 1
+     -
+   * - 4 to 11
+     - iterations 2 to 9, one per stage, final magnitude
+     -
+   * - 12 to 14
+     - iterations 10 to 15, two per stage, and the log table, product and sum
+     -
+   * - 15
+     - angle in two partial sums
+     - level step sums, position p, p²
+   * - 16
+     - phase code φ
+     - level step terms, the product 4p ΣL in two halves
+   * - 17
+     -
+     - step differences of the unwrap, level and index accumulators
+   * - 18
+     -
+     - running sums inside the step, level capture
+   * - 19
+     -
+     - offset loop, unwrapped u
+   * - 20
+     -
+     - phase step sums
+   * - 21
+     -
+     - phase step term, the product 4p Σu in two halves
+   * - 22
+     -
+     - phase accumulators
+   * - 23
+     -
+     - phase capture, solver start
+
+The unwrap carries two things from step to step. The raw φ of the last
+included subcarrier is carried through multiplexers only, in stage 17, and
+each lane's difference to its predecessor is formed there. Stage 18 sums the
+differences inside the step. The only loop with an adder is the offset in
+stage 19, which adds the step's total to the u of the last included
+subcarrier. A step with ``est_first`` restarts both loops and every
+accumulator.
+
+A step's level and index terms reach their accumulators 17 cycles after the
+step is presented, and its phase terms 22 cycles after. The accumulators are
+copied to capture registers one cycle after the last step was added, so a new
+pass can start in the cycle after ``est_last`` and add into the same
+accumulators while the solver reads the copy.
+
+The stage delays are so far estimates from synthesis alone, with the
+technology mapper run on each unit with LVT cells at the slow corner and no
+placement. The lanes, the unwrap and the solver come to 540 to 730 ps. The
+worst path of the sums is 950 ps, from the step sum of L through the lower
+half of its product, and it has to be closed in the flow.
+
+Solver
+~~~~~~
+
+The solver has one 71-bit adder. Products are formed by shift and add, one
+multiplier bit per cycle, with n (12 bits), Sx (21) or Sxx (32) as the
+multiplier. Each quotient is a restoring division, one bit per cycle. For a
+result scaled by 2^a / 2^b, the dividend is \|N\| 2^(a+1) + D 2^b and the
+divisor starts at D 2^(b+24). Twenty-four quotient bits follow, and a set
+top bit means a rounded magnitude of 2^23 or more, which saturates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Step
+     - Cycles
+     - Note
+   * - D = n Sxx - Sx²
+     - 35
+     - kept for all four divisions
+   * - delay: n Sxy - Sx Sy, divide
+     - 62
+     - a = 8, sign inverted
+   * - phase: Sxx Sy - Sx Sxy, divide
+     - 82
+     - a = 0
+   * - tilt: as delay, for L
+     - 62
+     - a = 8
+   * - level: as phase, for L
+     - 82
+     - b = 4
+   * - Total
+     - 323
+     -
+
+The sequence does not depend on the data, so the latency is fixed:
+``fit_valid`` is high 347 cycles after the cycle in which ``est_last`` is
+presented. That is within the 600 cycles that the interface allows, and
+shorter than a pass of 512 steps, so the solver is always idle when the next
+pass is captured. ``fit_delay``, ``fit_phase`` and ``fit_tilt`` are written as
+each is solved. All fields are valid in the ``fit_valid`` cycle and hold
+until the next solve begins.
+
+The dividends stay below 2^70 because the slope of the unwrapped phase is
+within half a turn per subcarrier, \|u\| ≤ 2^26 and L < 2^19. The model checks
+this bound and the denominator range on every fit.
+
+Accuracy
+~~~~~~~~
+
+Against atan2 and log10 of the same integer estimate, over random estimates
+of every amplitude and all those with \|re\| and \|im\| up to 300, the largest
+errors are
+1.09 · 2^-16 turn for φ and 2.8 · 2^-12 dB (0.0007 dB) for L. The model's
+self-test bounds them at 1.25 · 2^-16 turn and 3 · 2^-12 dB. A fit is then
+within the error these bounds can cause through the least-squares weights of
+its included positions, plus one output unit for the rounding. For a full band
+that is about 1.5 units of delay, 2.1 of tilt, 3.1 of phase and 1.3 of level.
+The measured errors of the full-band and narrow cases of the self-test are
+within 0.5 units. The estimates' own noise is far larger than any of this.
+
+The self-test covers a full band with a 1.8 µs delay and a 4 dB tilt, a narrow
+channel (subcarriers 800 to 1279), an interior gap of 128 positions at 70 ns,
+an all-excluded group of four, a zero estimate, full-scale and 40 dB channels,
+saturation, n = 0, 1 and 2, and random channels.
+
+Clocking, reset and test
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything behind the port registers runs on a clock from ``pma_clock_gate``
+with ``scan_en`` as its test enable. The enable is on while the synchronized
+reset is low, while a step is at the ports, from ``est_first`` to ``est_last``,
+while any stage holds a step, and while the solver runs or ``fit_valid`` is
+high. Between passes the datapath clock stops.
+
+``core_rst_n`` is registered once, and that flop is the synchronous reset of
+the stage flags, the pass state, the solver sequence and the outputs.
+Datapath registers have no reset, because ``est_first`` restarts every loop
+and accumulator. The port registers have no reset either. A step is taken in
+any cycle in which ``core_rst_n`` is high, including the first one after it
+rises, and a step presented while it is low is dropped. A reset ends the pass
+in progress and any solve, and gives no fit for them.
+
+``scan_out`` is tied to 0 and ``scan_in`` is not read, since the flow
+stitches the chains. ``test_mode`` is not read either, because the partition
+has no asynchronous reset and its only clock gate takes ``scan_en`` as test
+enable.
+
+Interface checks
+~~~~~~~~~~~~~~~~
+
+Immediate assertions in the RTL check what the interface promises:
+
+- ``est_first`` comes only outside a pass;
+- every other step comes inside a pass, between ``est_first`` and
+  ``est_last``;
+- ``est_last`` comes on position 511 of its pass;
+- a pass never ends while the fit of the previous one is being solved.
+
+Verification
+~~~~~~~~~~~~
+
+``python3 model/fit_arith.py`` runs the self-test and exits with 1 on a
+failure. It checks the tables against their formulas, the lanes against
+atan2 and log10, and the fits against a floating-point least-squares fit of
+the same data and against the channel that made the data. It was seen to fail
+on a channel whose delay is too large for its gap.
+
+The RTL was compared bit for bit with the model in a stand-alone simulation of
+``pma_fit``. The run had 952 passes of random channels with delay, tilt and
+noise, exclusion patterns, garbage in excluded lanes, the corner cases above,
+back-to-back passes, gaps between steps and between passes, and 134 core
+resets in mid-pass, each followed by a step in the first cycle after reset.
+Every fit matched, with ``fit_valid`` 347 cycles after ``est_last``. A
+four-state simulation showed no unknown output during or after reset. In the
+project the partition is tested where it stands, by the top-level testbench.
