@@ -197,7 +197,8 @@ Bit ``b`` of word ``w`` of channel ``c`` is subcarrier ``256 * w + b`` of that
 channel, and a 1 excludes it. A first beat that is not followed directly by its
 second beat gives a ``BAD_FRAME`` response, the word is not written, and the
 beat that broke the pair is parsed again as the start of a new packet. A second
-beat without a first gives a ``BAD_FRAME`` response as well.
+beat without a first gives a ``BAD_FRAME`` response as well. A broken mask packet
+is reported by its response only and is not counted as a framing error.
 
 Status packet (type 3), one beat: ``ing_data[0]`` set clears the counters after
 they are read.
@@ -210,6 +211,7 @@ Responses
 
 Each configuration packet gets one single-beat response packet (``res_tlast``
 high). Responses are sent in the order of their packets, between result
+packets. Bits that no field below names are 0, here and in result
 packets.
 
 .. list-table::
@@ -437,7 +439,8 @@ Resets
   ``rx_clk`` cycles. Beats taken after the reset was asserted are discarded.
   Every measurement, the response queue, the counters, and the context and
   mask tables are lost. A result packet in progress is cut without
-  ``res_tlast``, and ``res_tvalid`` stays low during reset. After release the
+  ``res_tlast``. ``res_tvalid`` falls by the second ``core_clk`` edge after the
+  reset is asserted and stays low until the reset ends. After release the
   tables are cleared (every modem disabled, every subcarrier included), and then
   ``ing_ready`` rises.
 - ``rx_rst_n`` alone: ``ing_ready`` falls at once. The receive FIFO is emptied

@@ -1,0 +1,332 @@
+Probe analyzer verification
+===========================
+
+The analyzer is verified at the ports of ``pma_top`` by one self-checking
+testbench, ``pma_tb``, which was written from "Probe analyzer interface" and
+"Probe analyzer specification" and not from the RTL. The slices and the fit
+engine are tested where they stand, inside the top, so the same runs serve
+``pma_slice`` and ``pma_fit``.
+
+How the testbench checks
+------------------------
+
+A stream-level reference model, ``model/pma_model.py``, takes the ingress beats
+in the order in which the parser sees them and produces the two output streams:
+the configuration responses and the result packets. It implements the probe
+reference, the power shift, the parser's framing rules, the slot and
+measurement rules, the responses, the counters and the packet layout. The
+arithmetic of each subcarrier and of the fit comes from ``model/slice_arith.py``
+and ``model/fit_arith.py``, which the model imports unchanged.
+
+``tests/gen_cases.py`` describes each run as a script of ingress commands, feeds
+the same beats to the model, and writes two files per run into ``tests/cases``:
+the stimulus (``NAME.stim``) and the expected streams (``NAME.exp``). Probe
+samples are not stored. The generator and the testbench both compute them from
+a few parameters per symbol (channel profile, flat amplitude or raw value,
+noise amplitude and seed), with the same xorshift generator and the same probe
+chips. The channel profiles are tables of 2,048 complex gains in
+``profiles.hex``. All case files together are about 2 MB.
+
+The testbench replays the stimulus at the run's clock periods and compares
+every response and every result beat with the model, all 128 bits, including
+bits that the interface leaves unlisted (expected 0). Responses and result
+packets are compared as two separate streams, because their interleaving
+between packets depends on timing that the interface leaves open. A beat
+starting with kind ``4'hC`` must be a single-beat response, and one with kind
+``4'hA`` opens a 642-beat packet, so a packet that interleaves beats with a
+response fails as well.
+
+``python3 tests/gen_cases.py`` rewrites the cases, and ``--check`` fails when the
+committed cases differ from what the generator and the models produce now. The
+cases are generated for the ``NUM_SLOTS`` of ``pma_pkg``, and the testbench
+fails when the package holds another value. ``python3 model/pma_model.py`` runs
+the model's own self-test (power shift, probe reference and the power rounding
+example of the specification).
+
+Checks made in every run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - Responses and result packets
+     - Every beat equals the model's, in order. ``res_tlast`` is high on
+       responses and on the 642nd beat of a packet only. Nothing arrives in the
+       3,000 core cycles after the last expected beat.
+   * - Result stream hold rule
+     - Once ``res_tvalid`` is high without ``res_tready``, it and ``res_tdata``
+       and ``res_tlast`` hold until the beat is taken.
+   * - ``ing_ready`` timing
+     - ``ing_ready`` changes only on ``rx_clk`` edges, except when it falls
+       with ``rx_rst_n``.
+   * - Receive reset
+     - ``ing_ready`` is low 1 ps after ``rx_rst_n`` falls and at every
+       ``rx_clk`` edge during the reset.
+   * - Core reset
+     - ``ing_ready`` is low from the third ``rx_clk`` edge of the reset on, and
+       ``res_tvalid`` from the third ``core_clk`` edge on, because it falls on
+       the second edge (specification, section "Measurement control and
+       results"). Beats on the result stream in a core reset are ignored.
+       The counts of
+       responses and complete packets when the reset hits match the model,
+       and the one packet that the reset may cut must be a prefix of the
+       model's packet.
+   * - Ingress idle cycles
+     - While ``ing_valid`` is low, the sideband and data carry random values,
+       which the design must ignore.
+   * - Watchdog
+     - Each run has a time limit from its case, about twice its length, and
+       each wait of the driver is bounded.
+
+Common tail
+~~~~~~~~~~~
+
+Every run ends with the same short sequence on channel 30, after all its
+result packets have been sent: a mask write that excludes subcarriers 264 to
+267, a good context write followed by ``BAD_SLOT`` and ``BAD_COUNT``, a
+measurement of near-zero samples (the power floor and zero mean estimates),
+a symbol cut with a pair open by a reserved beat, stray beats, a broken mask
+packet, ``COMPLETING`` for a pass held at its header, a drop of a disabled
+modem, and status reads with and without clear. So each run, not only the one
+aimed at a feature, fails when the counters, the rejections or these corners
+change.
+
+Reset accesses
+~~~~~~~~~~~~~~
+
+After every reset of either domain ends, the testbench offers a beat in the
+first ``rx_clk`` cycle and inverts ``res_tready`` for the first ``core_clk``
+cycle. The beat is held until ``ing_ready`` rises and must then be processed
+normally.
+
+Runs
+----
+
+``designs/pma_top.json`` lists ten runs. Each one runs the core clock at the
+``+period_ns`` that sign-off adds (0.98 ns from the design file), and all but
+``saturation`` run ``rx_clk`` at 1.220703125 ns. All ten take about 3 s of
+Verilator time together on this machine, against a budget of 40 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 26
+
+   * - Run
+     - What it covers
+     - Design review finding
+   * - ``workload``
+     - Six modems on four channels with counts of 2 to 4, masks with excluded
+       band edges and a notch, status and mask writes between symbols, and
+       probes dropped while a modem's slot waits for its result pass. Twelve
+       measurements complete. ``ing_ready`` must stay high after it first
+       rises. This run gives the activity for power.
+     - none, it is the throughput and power run
+   * - ``saturation``
+     - ``rx_clk`` at 0.75 ns keeps the receive FIFO full. Thirty back-to-back
+       symbols, eight measurements, one of them 16 probes of full-scale
+       samples at G = 32767. Prints ``FIGURE symbol_cycles``, the core cycles
+       between the first beats of symbols 3 to 30 at the ports, rounded up, and
+       fails above 520 or when ``ing_ready`` did not fall during each symbol.
+     - 2
+   * - ``core_reset``
+     - Core reset alone with 0 entries in the receive FIFO (a symbol open and a
+       result packet in progress, which is cut), with 1 entry, and with 16
+       entries behind a result packet held by ``res_tready`` (cut, and its
+       queued responses lost). A beat taken in the three cycles before
+       ``ing_ready`` falls must be discarded. Both resets overlapping in either
+       order, and a core reset two cycles after a receive reset ends. After
+       each reset the tables and counters read cleared, and a last
+       measurement completes.
+     - 3, 15
+   * - ``rx_reset``
+     - Receive reset alone with 0 entries (a symbol open, which is cut, while a
+       result packet goes on), with 1 entry and with 16 entries, the last
+       holding the start of a probe symbol, a second receive reset while the
+       first is still being released, and a receive reset between the two
+       beats of a mask packet (``BAD_FRAME``). The source offers the beats lost in
+       the FIFO again after the reset, so a stale entry shows as a duplicate
+       response or a broken measurement.
+     - 3, 11
+   * - ``backpressure``
+     - Random ``res_tready`` throughout, and a hold of about 7,000 core cycles
+       from the header of one result packet. During the hold a burst of eight
+       configuration packets arrives, including ``COMPLETING`` for the draining
+       modem and ``ABORTED`` for a finished one, and probes go on into free
+       slots while those of waiting slots are dropped.
+     - 9, 12
+   * - ``slots``
+     - All slots measuring at once, a probe into a slot owned by another
+       modem, a disabled modem, ``BAD_SLOT`` (slot ``NUM_SLOTS`` and 15), one
+       modem on two channels, the counters read with and without clear.
+     - 8
+   * - ``counts``
+     - ``BAD_COUNT`` for 0, 1, 17 and 31 with the entry left unchanged, counts 2
+       and 16 at full scale (+32767 and -32768, which is clipped), a saturated
+       power sum, and two clean probes of 4065 and 4012 at G = 4038, which read
+       code 163 (40.75 dB) and not the top code. Every count from 5 to 15, and
+       the gains 0 and 65535.
+     - 2, 7, 14
+   * - ``exclusion``
+     - A channel active at subcarriers 800 to 1279 with an interior gap (1000 to
+       1019) and an excluded group of four (1100 to 1103), a fully excluded
+       channel, channels with one and with two included subcarriers, a zero
+       mean estimate, zero noise, and a mask word written just before a probe.
+     - 1
+   * - ``framing``
+     - A missing beat, an early first beat, stray probe beats, reserved types
+       outside and inside a symbol, a status packet that cuts a symbol, another
+       modem at the next position, a cut symbol whose probe was dropped (no
+       abort), and broken mask packets (first beat followed by another packet,
+       by a probe or by another first beat, and a second beat alone).
+     - 5
+   * - ``config``
+     - Context rewrite and slot move in mid-measurement (``ABORTED``), a mask
+       rewrite ending two measurements on one channel (lowest slot reported),
+       ``COMPLETING`` for a modem held in its result pass and ``ABORTED`` for a
+       finished one queued behind it, a modem with a draining slot and a new
+       measurement (the write ends only the new one), a write that disables a
+       measuring modem,
+       and writes followed at once by a probe, which must see the new entry.
+     - 4, 12
+
+Findings 6, 10 and 13 of the design review concern the floorplan, the limits
+and the IR analysis, and have no testbench run.
+
+Outcomes that do not depend on timing
+-------------------------------------
+
+The interface leaves some timing open, mainly when a result pass starts and
+ends. A probe into a slot whose pass is running is dropped, and one after the
+trailer starts a new measurement, so the stimulus must not depend on which.
+The model therefore keeps bounds, in core cycles, on when each beat reaches the
+parser and when each pass starts and ends (at least 642 beats, at most 642
+ready cycles or 512 steps plus the 600-cycle fit latency, passes one at a time).
+When a probe or a context write falls where its outcome is open, the generator
+either waits for the trailer (``K``) or, in the workload run, sends a probe of
+a disabled modem in its place. A slot is reused either at once, where the drop
+is certain, or after its trailer was seen.
+
+To hold a pass in the draining state, the testbench holds ``res_tready`` low
+from that packet's header on (``G``), so the pass stays draining and later
+finished slots stay finished, whatever the buffer depths.
+
+The reset runs use stall blocks. With ``res_tready`` low, status packets fill
+the response queue and the parser stops, so the receive FIFO fills. The first
+block measures how many beats are taken before ``ing_ready`` stays low, which
+gives the number of packets the core side absorbs. A later block offers one
+beat more than that number to leave one entry in the FIFO, or fills it to leave
+16. After a core reset the beats behind the stall are lost with everything
+else, and the held beat is taken afterwards. After a receive reset the source
+offers the lost beats again, so the model sees the stream exactly once.
+
+Stimulus and expected files
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Line
+     - Meaning in ``NAME.stim``
+   * - ``L T I N``
+     - Time limit (us), ``rx_clk`` period (ns), ``ing_ready`` check on or off,
+       ``NUM_SLOTS``
+   * - ``B``
+     - One beat: type, channel, modem, position, data
+   * - ``S``
+     - Probe beats: channel, modem, first and last position, sample mode (0
+       profile, 1 flat value times the chip, 2 raw value), profile, I, Q, noise
+       amplitude, seed
+   * - ``W``
+     - Idle ``rx_clk`` cycles
+   * - ``Y``
+     - ``res_tready`` low (0), high (1) or random (2)
+   * - ``K H R``
+     - Wait until so many packets, headers or responses have been received
+   * - ``G``
+     - Hold ``res_tready`` low from the given header on
+   * - ``Q``
+     - Stall block: beats, mode (0 measure, 1 or 16 entries left), most beats
+       the parser may take
+   * - ``C X``
+     - Core reset (core cycles, beats offered in it) and receive reset
+       (``rx_clk`` cycles, ``res_tready`` mode after it)
+   * - ``F E``
+     - Print the symbol time figure, and end of stimulus
+
+In ``NAME.exp``, ``r`` lines are responses, ``p`` lines result beats, ``c``
+lines the beats of a packet that a core reset may cut, and each ``z`` line gives
+the responses and complete packets due before a core reset and whether a packet
+may be cut by it.
+
+Four-state check
+----------------
+
+``tests/x_check.sh`` simulates the top in Icarus with four-state values and
+fails if ``ing_ready``, ``res_tvalid`` or ``res_tlast`` is unknown at any edge
+from the third edge after reset on, through power-up, a core reset alone and a
+receive reset alone, with configuration packets after each. Icarus does not
+read all of the RTL's SystemVerilog, so Yosys elaborates the RTL and writes it
+back as Verilog processes first, which turns each ``if`` into a multiplexer
+that spreads an unknown select, slightly more pessimistic than the RTL. The
+kit's clock gate model and macro models are used, the latter without their
+specify blocks, which Icarus cannot parse. No probe is sent, because the kit's
+macro model ORs each write into the old word, so the tables stay unknown after
+clearing in a four-state simulation. With the reset of one formatter flop
+removed, the check fails.
+
+Mutants and coverage
+--------------------
+
+Every run compares complete result packets and responses, so a change in the
+datapath of a slice, the fit engine or the formatter shows up in any run with
+a measurement, and a change in control shows up as a missing, extra or wrong
+response or packet. Each run has at least three measurements and, through the
+common tail, reads the counters after every kind of event. The runs are kept
+short, because gate simulation and mutants repeat them many times.
+
+Coverage comes from all runs together. Code that the runs cannot reach in a
+short time is listed below rather than forced.
+
+What is not covered
+-------------------
+
+- Saturation of the counters (2^24 framing errors, 2^32 drops or aborts).
+- The B0 period of 941 ps. Every run uses the period that sign-off passes.
+- Scan. ``scan_en`` and ``test_mode`` are held at 0.
+- The context-switch bound of 8 cycles is seen only through
+  ``symbol_cycles``. The RTL carries assertions for it.
+- Cases that the interface leaves open, which the stimulus avoids: a context
+  write with both a bad count and a bad slot, a mask packet whose two beats
+  differ in channel, tag or word, and a context or status beat with
+  ``ing_pos[8]`` set.
+- The order of responses against result packets, which depends on timing.
+  Only the order within each stream is checked.
+- The accuracy of the arithmetic against floating point, which the
+  arithmetic models check in their own self-tests.
+
+Readings of the interface
+-------------------------
+
+Where "Probe analyzer interface" leaves a detail open, the model takes these
+readings:
+
+- Bits that a response, header or trailer does not list are 0, and the counter
+  fields of a response are 0 except in a status response.
+- A broken mask packet gets its ``BAD_FRAME`` response and is not counted as a
+  framing error. A beat that cuts a symbol counts only for what it is when it
+  is parsed again.
+- A status packet that cuts a symbol reads the counters after that symbol's
+  abort, because packets act in stream order.
+- A mask write ends only accumulating measurements on its channel. Finished and
+  draining ones complete, and the response is ``OK`` if no measurement ended.
+
+The specification settles three more, and the model follows it: a cut symbol
+whose probe was dropped ends nothing, a context write ends every accumulating
+or finished measurement of its modem and reports the lowest slot while a
+draining one completes (section "Measurement control and results"), and a
+receive reset between the two beats of a mask packet gives ``BAD_FRAME``
+(section "Receive side").
