@@ -435,7 +435,7 @@ Requests that meet
 Resets
 ------
 
-- ``core_rst_n`` alone: ``ing_ready`` falls on an ``rx_clk`` edge within three
+- ``core_rst_n`` alone: ``ing_ready`` falls on an ``rx_clk`` edge within four
   ``rx_clk`` cycles. Beats taken after the reset was asserted are discarded.
   Every measurement, the response queue, the counters, and the context and
   mask tables are lost. A result packet in progress is cut without
