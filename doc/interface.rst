@@ -569,7 +569,7 @@ slice ``k``, so a step carries subcarriers ``4p`` to ``4p + 3``.
      - As in the trailer.
 
 A new pass may start in the cycle after the previous pass's last step. Fits are
-given in pass order, each within 600 cycles of its pass's last step.
+given in pass order, each within 400 cycles of its pass's last step.
 
 Both partitions also have ``scan_en``, ``test_mode``, ``scan_in`` and
 ``scan_out``, one bit per chain (4 chains in a slice, 6 in the fit engine).
