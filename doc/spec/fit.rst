@@ -308,7 +308,7 @@ top bit means a rounded magnitude of 2^23 or more, which saturates.
 
 The sequence does not depend on the data, so the latency is fixed:
 ``fit_valid`` is high 347 cycles after the cycle in which ``est_last`` is
-presented. That is within the 600 cycles that the interface allows, and
+presented. That is within the 400 cycles that the interface allows, and
 shorter than a pass of 512 steps, so the solver is always idle when the next
 pass is captured. ``fit_delay``, ``fit_phase`` and ``fit_tilt`` are written as
 each is solved. All fields are valid in the ``fit_valid`` cycle and hold
