@@ -14,13 +14,28 @@ module pma_tb;
   logic                   rx_clk = 1'b0;
   logic                   core_rst_n = 1'b0;
   logic                   rx_rst_n = 1'b0;
-  logic                   ing_valid = 1'b0;
+  logic                   drv_valid = 1'b0;
   logic                   ing_ready;
-  logic [DATA_W-1:0]      ing_data = '0;
-  logic [CHAN_W-1:0]      ing_chan = '0;
-  logic [MODEM_W-1:0]     ing_modem = '0;
-  logic [POS_W-1:0]       ing_pos = '0;
-  logic [TYPE_W-1:0]      ing_type = '0;
+  logic [DATA_W-1:0]      drv_data = '0;
+  logic [CHAN_W-1:0]      drv_chan = '0;
+  logic [MODEM_W-1:0]     drv_modem = '0;
+  logic [POS_W-1:0]       drv_pos = '0;
+  logic [TYPE_W-1:0]      drv_type = '0;
+
+  // Pins change a little after the edge, so that the design samples the value of the
+  // cycle before; Verilator runs nonblocking assignments of an initial block as blocking.
+  wire                    ing_valid;
+  wire  [DATA_W-1:0]      ing_data;
+  wire  [CHAN_W-1:0]      ing_chan;
+  wire  [MODEM_W-1:0]     ing_modem;
+  wire  [POS_W-1:0]       ing_pos;
+  wire  [TYPE_W-1:0]      ing_type;
+  assign #0.1 ing_valid = drv_valid;
+  assign #0.1 ing_data = drv_data;
+  assign #0.1 ing_chan = drv_chan;
+  assign #0.1 ing_modem = drv_modem;
+  assign #0.1 ing_pos = drv_pos;
+  assign #0.1 ing_type = drv_type;
   logic [DATA_W-1:0]      res_tdata;
   logic                   res_tvalid;
   logic                   res_tlast;
@@ -262,23 +277,23 @@ module pma_tb;
   logic [31:0] idle_lfsr = 32'h1234_5678;
 
   task automatic drive(input beat_t b);
-    ing_valid <= 1'b1;
-    ing_type <= b.kind;
-    ing_chan <= b.chan;
-    ing_modem <= b.modem;
-    ing_pos <= b.pos;
-    ing_data <= b.data;
+    drv_valid = 1'b1;
+    drv_type = b.kind;
+    drv_chan = b.chan;
+    drv_modem = b.modem;
+    drv_pos = b.pos;
+    drv_data = b.data;
   endtask
 
   // Idle cycles carry random sideband and data, which must be ignored.
   task automatic drive_idle();
     idle_lfsr = xorshift(idle_lfsr);
-    ing_valid <= 1'b0;
-    ing_type <= idle_lfsr[2:0];
-    ing_chan <= idle_lfsr[7:3];
-    ing_modem <= idle_lfsr[18:8];
-    ing_pos <= idle_lfsr[27:19];
-    ing_data <= {4{idle_lfsr}};
+    drv_valid = 1'b0;
+    drv_type = idle_lfsr[2:0];
+    drv_chan = idle_lfsr[7:3];
+    drv_modem = idle_lfsr[18:8];
+    drv_pos = idle_lfsr[27:19];
+    drv_data = {4{idle_lfsr}};
   endtask
 
   // One beat, held until taken.

@@ -749,6 +749,8 @@ def run_rx_reset(s):
     s.rx_reset(10, 1)
     s.symbol(4, 32, prof=0, noise=120, seed=89, expect='add')
     s.symbol(4, 32, prof=0, noise=120, seed=90, expect='add')
+    # let the symbol drain before the next reset, which would cut it
+    s.wait(20)
     # a second receive reset while the first one is still being released, and
     # one between the two beats of a mask packet
     s.rx_reset(10, 1)
