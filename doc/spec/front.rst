@@ -185,6 +185,13 @@ A receive reset alone:
 #. The core side drops ``ack``. The receive side sees ``ack`` low and ``up``
    high, and raises ``ing_ready`` about 11 ``rx_clk`` cycles after the release.
 
+A beat is popped up to about 7 ns after it was taken (the storage write, the
+pointer synchronizers, the head load and one parity cycle), and the core side
+can stop reading as early as 2 ns after ``rx_rst_n`` falls. Beats taken shortly
+before the assertion are therefore dropped with the FIFO, and a symbol whose
+beat 511 was taken less than six ``rx_clk`` cycles before it can be cut,
+although the sender saw every beat taken.
+
 A core reset alone:
 
 #. ``core_rst_n`` falls. The core logic is reset from the next core edge, with

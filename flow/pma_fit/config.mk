@@ -1,0 +1,13 @@
+export DESIGN_NAME = pma_fit
+PMA_LEVEL_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+export PMA_LEVEL_FILES = $(sort $(wildcard $(PMA_ROOT)/rtl/fit/*.sv))
+
+# no macros
+export MACRO_PLACEMENT_TCL =
+
+include $(PMA_LEVEL_DIR)../common/common.mk
+
+include $(PMA_LEVEL_DIR)floorplan.mk
+
+# SCAN
+export PMA_SCAN_DOMAINS = core_clk $(call pma_pkg_value,FIT_CHAINS)

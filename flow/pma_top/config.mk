@@ -1,0 +1,29 @@
+export DESIGN_NAME = pma_top
+PMA_LEVEL_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+# The partitions' RTL is read for elaboration only; they are black boxes here.
+export PMA_LEVEL_FILES = $(sort $(wildcard $(PMA_ROOT)/rtl/top/*.sv $(PMA_ROOT)/rtl/slice/*.sv $(PMA_ROOT)/rtl/fit/*.sv))
+
+include $(PMA_LEVEL_DIR)../common/common.mk
+
+# PARTITIONS
+# Placed views of the partitions: abstract LEF and one Liberty per corner, written by
+# `make pma_slice-abstract pma_fit-abstract`.
+PMA_VIEWS = $(PMA_ROOT)/build/pma_slice/results/pma_slice $(PMA_ROOT)/build/pma_fit/results/pma_fit
+export SYNTH_BLACKBOXES = pma_slice pma_fit
+export SYNTH_CANONICALIZE_TCL = $(PMA_FLOW)/pma_top/synth_blackboxes.tcl
+export PMA_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+  $(addsuffix .lef,$(PMA_VIEWS))
+export PMA_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+# the slot macro inside the slice's RTL must be known to elaborate it
+export ADDITIONAL_LIBS = $(PMA_MACRO_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PMA_MACRO_LIBS) $(addsuffix _slow.lib,$(PMA_VIEWS))
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PMA_MACRO_LIBS) $(addsuffix _fast.lib,$(PMA_VIEWS))
+
+include $(PMA_LEVEL_DIR)floorplan.mk
+
+export PRE_TAPCELL_TCL = $(PMA_FLOW)/pma_top/m7_tracks.tcl
+export POST_PDN_TCL = $(PMA_FLOW)/pma_top/pdn_stacks.tcl
+
+# SCAN
+# The top's own chains take the scan ports that the partitions leave free, core_clk first.
+export PMA_SCAN_DOMAINS = core_clk $(call pma_pkg_value,TOP_CORE_CHAINS) rx_clk $(call pma_pkg_value,TOP_RX_CHAINS)

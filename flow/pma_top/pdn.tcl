@@ -1,0 +1,29 @@
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# The strips and channels have the partitions' grid: rails on M1 and M2, M5 and M6 straps.
+# M8 and M9 carry power over the whole die and hold the supply pins; pdn_stacks.tcl joins them
+# to every M6 strap, the partitions' supply pins included, off the reserved M7 tracks.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MEMORY MACROS
+# Their M4 supply bars join the strip's M5 straps above them.
+set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
+  $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+define_pdn_grid -name memories -voltage_domains CORE -macro \
+  -cells {fakeram7_2048x39 fakeram7_256x256} -halo $halo
+add_pdn_connect -grid memories -layers {M4 M5}
