@@ -25,7 +25,7 @@ samples are not stored. The generator and the testbench both compute them from
 a few parameters per symbol (channel profile, flat amplitude or raw value,
 noise amplitude and seed), with the same xorshift generator and the same probe
 chips. The channel profiles are tables of 2,048 complex gains in
-``profiles.hex``. All case files together are about 2 MB.
+``profiles.hex``. All case files together are about 3 MB.
 
 The testbench replays the stimulus at the run's clock periods and compares
 every response and every result beat with the model, all 128 bits, including
@@ -107,8 +107,10 @@ Runs
 
 ``designs/pma_top.json`` lists ten runs. Each one runs the core clock at the
 ``+period_ns`` that sign-off adds (0.98 ns from the design file), and all but
-``saturation`` run ``rx_clk`` at 1.220703125 ns. All ten take about 3 s of
-Verilator time together on this machine, against a budget of 40 s.
+``saturation`` run ``rx_clk`` at 1.220703125 ns. All ten take 5 to 8 s of
+Verilator time together on this machine, against a budget of 40 s. The longest
+are ``counts`` (186 us simulated, about 2 s) and ``slots`` (99 us, about
+1.2 s).
 
 .. list-table::
    :header-rows: 1
@@ -155,19 +157,35 @@ Verilator time together on this machine, against a budget of 40 s.
        from the header of one result packet. During the hold a burst of eight
        configuration packets arrives, including ``COMPLETING`` for the draining
        modem and ``ABORTED`` for a finished one, and probes go on into free
-       slots while those of waiting slots are dropped.
+       slots while those of waiting slots are dropped. Then three bursts of 12
+       to 16 packets behind a held packet, more than the response queue holds.
+       The first puts a context write that ends a finished measurement ninth,
+       where the queue is full and the response register empty, and after it
+       only packets whose responses do not depend on timing. The other two put
+       a context write and a mask write that end a measurement tenth, where
+       both are full.
      - 9, 12
    * - ``slots``
      - All slots measuring at once, a probe into a slot owned by another
        modem, a disabled modem, ``BAD_SLOT`` (slot ``NUM_SLOTS`` and 15), one
-       modem on two channels, the counters read with and without clear.
+       modem on two channels, the counters read with and without clear. Then
+       four rounds of the finish order: one packet is held at its header while
+       the other slots finish in the round's order, and the packets must
+       follow it. Across the rounds every ordered pair of slots finishes in
+       that order while both wait. Saturated and unsaturated measurements
+       alternate along each round, so every trailer differs in its saturated
+       flag from the pass that issues its first steps while that trailer waits
+       for its fit.
      - 8
    * - ``counts``
      - ``BAD_COUNT`` for 0, 1, 17 and 31 with the entry left unchanged, counts 2
        and 16 at full scale (+32767 and -32768, which is clipped), a saturated
        power sum, and two clean probes of 4065 and 4012 at G = 4038, which read
        code 163 (40.75 dB) and not the top code. Every count from 5 to 15, and
-       the gains 0 and 65535.
+       the gains 0 and 65535. A 16-probe measurement in every slot at once,
+       interleaved, whose last round finishes behind a held packet in an order
+       that is not the slot order, so that each slot's count of 16 reaches the
+       header and the result arithmetic.
      - 2, 7, 14
    * - ``exclusion``
      - A channel active at subcarriers 800 to 1279 with an interior gap (1000 to
@@ -180,7 +198,11 @@ Verilator time together on this machine, against a budget of 40 s.
        outside and inside a symbol, a status packet that cuts a symbol, another
        modem at the next position, a cut symbol whose probe was dropped (no
        abort), and broken mask packets (first beat followed by another packet,
-       by a probe or by another first beat, and a second beat alone).
+       by a probe or by another first beat, and a second beat alone). Each
+       counter past the carry out of its low byte, read exactly: 300 stray
+       beats, a chain of 520 early first beats of an enabled modem (each one
+       ends the measurement that the one before started, 520 aborts), and 300
+       of a disabled modem (300 drops).
      - 5
    * - ``config``
      - Context rewrite and slot move in mid-measurement (``ABORTED``), a mask
@@ -211,7 +233,16 @@ is certain, or after its trailer was seen.
 
 To hold a pass in the draining state, the testbench holds ``res_tready`` low
 from that packet's header on (``G``), so the pass stays draining and later
-finished slots stay finished, whatever the buffer depths.
+finished slots stay finished, whatever the buffer depths. A release of
+``res_tready`` cannot act before the hold ahead of it, so the generator gives
+the release an earliest time no earlier than the hold's latest.
+
+A burst of more configuration packets than the response queue holds, sent
+behind a held packet, stops the parser at the tenth packet, whose response
+waits with the nine before it. The packets after the tenth are taken only once
+the held packet has been sent and the queue drains, when later passes may have
+started. They therefore meet only accumulating slots, which no timing changes,
+or none.
 
 The reset runs use stall blocks. With ``res_tready`` low, status packets fill
 the response queue and the parser stops, so the receive FIFO fills. The first
@@ -291,10 +322,34 @@ short, because gate simulation and mutants repeat them many times.
 Coverage comes from all runs together. Code that the runs cannot reach in a
 short time is listed below rather than forced.
 
+Some mutants change no output, so no test can catch them. We checked these
+against the RTL:
+
+- A stuck bit 8 of the first sum in ``pma_slice_multiply`` with ``A_LOW`` and
+  ``B_LOW`` of 10 (the squares in ``pma_slice_result``). That sum adds two
+  partial products shifted left by 20 and by 10, so its bits 9 to 0 are
+  always 0 and no carry reaches bit 8.
+- An inverted bit 4 of ``shift`` at the input of ``shift < 0`` in
+  ``pma_slice_peq_shift``. The comparison is signed against 0 and reads only
+  the sign bit 6. The shifter takes ``shift[5:0]`` through its own path.
+- ``step_valid_q`` stuck at 0 in the term that closes ``pass_open_q`` in
+  ``pma_fit``. The pass then never closes, which only keeps the datapath clock
+  gate open. In the extra cycles the flag stages shift in zeros, ``incl`` is 0,
+  the sums and the unwrap offset are restarted by the next pass's first step
+  and taken only at its last, and the solver and the fit outputs change only
+  on a solve. Nothing that an output reads changes.
+
+``res_last`` of slice 0 stuck at 1 is not one of them. The formatter would
+take its saturated flag on every step, and the next pass issues its first
+steps while the trailer before it waits for the fit, so that trailer would
+carry the next pass's flag. The finish-order rounds of ``slots`` catch it.
+
 What is not covered
 -------------------
 
-- Saturation of the counters (2^24 framing errors, 2^32 drops or aborts).
+- Saturation of the counters (2^24 framing errors, 2^32 drops or aborts), and
+  the carries into their upper two bytes. ``framing`` takes each counter past
+  the carry out of its low byte only.
 - The B0 period of 941 ps. Every run uses the period that sign-off passes.
 - Scan. ``scan_en`` and ``test_mode`` are held at 0.
 - The context-switch bound of 8 cycles is seen only through
@@ -307,6 +362,37 @@ What is not covered
   Only the order within each stream is checked.
 - The accuracy of the arithmetic against floating point, which the
   arithmetic models check in their own self-tests.
+
+Open mismatch
+-------------
+
+``backpressure`` fails on the current RTL. A context or mask write whose
+response is formed while the response queue and the response register are
+both full gets the wrong status and slot. The writes themselves take effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Packet
+     - Expected
+     - Got
+   * - Second burst, tenth: context write to modem 42, which ends slot 2
+     - ``ABORTED``, slot 2
+     - ``BAD_SLOT``, slot 0
+   * - Third burst, tenth: mask write on channel 10, which ends slot 3
+     - ``ABORTED``, slot 3
+     - ``OK``, slot 0
+
+"Probe analyzer interface" requires the analyzer to hold ``ing_ready`` low
+rather than drop a response (section "Configuration packets"), every response
+to give the status of its own packet (section "Responses"), and a full queue
+only to stop the parser (section "Requests that meet"). In ``pma_config`` a
+response that cannot be registered in the cycle of ``cfg_done_valid`` is sent
+later with the status and slot registers, which hold what the idle and scale
+states left there, and the controller's status is not kept. The same happens
+to any later context or mask write that meets full queues again under random
+``res_tready``.
 
 Readings of the interface
 -------------------------

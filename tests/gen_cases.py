@@ -211,7 +211,13 @@ class Script:
 
     def ready(self, mode):
         self.lines.append('Y %d' % mode)
-        self.model.timing.set_ready(mode, (self.acc[0], self.acc[1] + 4, self.sync))
+        # A release acts after the hold ahead of it, so its earliest time is
+        # not before the latest time of that hold.
+        low = self.acc[0]
+        last = self.model.timing.ready_events[-1]
+        if mode != 0 and last[2] == 0:
+            low = max(low, last[1])
+        self.model.timing.set_ready(mode, (low, self.acc[1] + 4, self.sync))
 
     # SYNCHRONIZATION WITH THE RESULT STREAM
     def _packet_of_pass(self, index):
@@ -485,8 +491,37 @@ def run_counts(s):
     plans = [(60 + count, count, 1500 + 700 * count, count % 6) for count in range(13, 16)]
     plans += [(80, 2, 65535, None), (81, 3, 0, None)]
     run_plans(s, rng, plans, channel=13)
+    sixteen_everywhere(s, rng)
     s.status()
     common_tail(s)
+
+
+def sixteen_everywhere(s, rng):
+    """A 16-probe measurement in every slot at once, one symbol of each per
+    round. In the last round the first slot to finish is held at its header,
+    and the others finish behind it in an order that is not their slot order."""
+    n = s.model.num_slots
+    s.sync_all()
+    plans = []
+    for slot in range(n):
+        prof = slot % len(PROFILES)
+        plans.append((150 + slot, 20 + slot, prof, PROFILES[prof][0], 60 + 30 * slot))
+    for slot, (modem, chan, prof, gain, noise) in enumerate(plans):
+        s.context(modem, 1, slot, 16, gain, chan=chan)
+    for probe in range(16):
+        order = list(range(n))
+        rng.shuffle(order)
+        if probe == 15:
+            assert order != sorted(order)
+            s.hold_at_header()
+        for k, slot in enumerate(order):
+            modem, chan, prof, gain, noise = plans[slot]
+            s.symbol(chan, modem, prof=prof, noise=noise, seed=rng.randrange(1, 1 << 32),
+                     expect='first' if probe == 0 else 'add')
+            if probe == 15 and k == 0:
+                s.sync_header(slot)
+    s.ready(1)
+    s.sync_all()
 
 
 def run_plans(s, rng, plans, channel):
@@ -589,7 +624,28 @@ def run_framing(s):
     s.symbol(14, 71, prof=1, noise=80, seed=32, expect='first')
     s.symbol(14, 71, prof=1, noise=80, seed=33, expect='add')
     s.status()
+    counter_wrap(s)
     common_tail(s)
+
+
+def counter_wrap(s, chan=16, modem=74, silent_modem=75):
+    """Each counter past the carry out of its low byte, read exactly. Every
+    early first beat of an enabled modem ends the measurement that the beat
+    before it started in the same slot, and every one of a disabled modem is a
+    dropped symbol whose cut ends nothing."""
+    s.sync_all()
+    slot = [n for n, state in enumerate(s.model.slots) if state.state == 'idle'][0]
+    s.context(modem, 1, slot, 2, 3000, chan=chan)
+    s.status(clear=1)
+    s.symbol(chan, modem, first=1, last=300, prof=0, noise=50, seed=37)
+    for k in range(520):
+        s.symbol(chan, modem, first=0, last=0, prof=0, noise=50, seed=1000 + k, expect='first')
+    s.status()
+    for k in range(300):
+        s.symbol(chan, silent_modem, first=0, last=0, prof=0, noise=50, seed=2000 + k, expect='drop')
+    s.status()
+    s.status(clear=1)
+    s.status()
 
 
 def run_config(s):
@@ -797,7 +853,73 @@ def run_backpressure(s):
     s.symbol(9, 40, prof=0, noise=100, seed=139, expect='add')
     s.sync_all()
     s.status()
+    response_bursts(s)
     common_tail(s)
+
+
+def held_burst(s, packets, seed, accumulating=()):
+    """A burst of configuration packets while the packet of modem 40 is held
+    at its header, with modem 41 finished and the given modems accumulating
+    behind it. The response queue and the response register hold nine
+    responses, so the parser stops at the tenth packet, and the packets after
+    it are taken only after the held packet has been sent. Those meet
+    accumulating slots or none, which no timing changes."""
+    s.sync_all()
+    s.symbol(9, 40, prof=0, noise=100, seed=seed, expect='first')
+    s.symbol(9, 41, prof=0, noise=100, seed=seed + 1, expect='first')
+    for k, (chan, modem) in enumerate(accumulating):
+        s.symbol(chan, modem, prof=1, noise=100, seed=seed + 2 + k, expect='first')
+    s.hold_at_header()
+    s.symbol(9, 40, prof=0, noise=100, seed=seed + 8, expect='add')
+    s.sync_header(0)
+    s.symbol(9, 41, prof=0, noise=100, seed=seed + 9, expect='add')
+    for packet in packets:
+        packet()
+    s.ready(2)
+    s.sync_all()
+
+
+def response_bursts(s):
+    """More configuration packets than the response queue holds, while a
+    result packet is held. Each burst puts a different packet where the
+    response queue fills."""
+    s.context(44, 1, 4, 2, 6000, chan=10)
+    s.context(45, 1, 5, 2, 6000, chan=10)
+    # ninth packet, with the queue full and the register empty: a context
+    # write that ends a finished measurement, then only packets whose
+    # responses do not depend on the measurements
+    held_burst(s, [
+        lambda: s.status(),
+        lambda: s.context(46, 1, 6, 2, 4200, chan=11),
+        lambda: s.status(),
+        lambda: s.mask(11, 4, 0xF0F0 << 80),
+        lambda: s.status(),
+        lambda: s.context(45, 1, 5, 1, 6000, chan=10),
+        lambda: s.status(),
+        lambda: s.status(),
+        lambda: s.context(41, 1, 1, 2, 3000, chan=9),
+        lambda: s.status(),
+        lambda: s.context(45, 1, 8, 2, 6000, chan=10),
+        lambda: s.beat(pm.TYPE_MASK, 11, 4, 0x100 | s.tag(), 0xFF),
+        lambda: s.context(45, 1, 5, 17, 6000, chan=10),
+        lambda: s.status(clear=1),
+        lambda: s.status(),
+    ], seed=141)
+    # tenth packet, with the queue and the register full: a context write
+    # that ends a measurement, then a mask write that ends one
+    accumulating = [(9, 42), (10, 43)]
+    held_burst(s, [lambda: s.status()] * 9 + [
+        lambda: s.context(42, 1, 2, 2, 3000, chan=9),
+        lambda: s.mask(10, 6, 0xFF << 30),
+        lambda: s.context(44, 1, 4, 2, 6000, chan=10),
+        lambda: s.status(),
+    ], seed=151, accumulating=accumulating)
+    held_burst(s, [lambda: s.status()] * 9 + [
+        lambda: s.mask(10, 6, 0xFF << 40),
+        lambda: s.context(42, 1, 2, 2, 3000, chan=9),
+        lambda: s.status(),
+    ], seed=161, accumulating=accumulating)
+    s.status()
 
 
 def run_slots(s):
@@ -832,7 +954,64 @@ def run_slots(s):
     s.symbol(24, 120, prof=0, noise=150, seed=264, expect='drop')
     s.sync_all()
     s.status()
+    finish_order(s, random.Random(6))
     common_tail(s)
+
+
+def order_rounds(num_slots, rng):
+    """Four rounds of (held slot, finish order of the others) in which every
+    ordered pair of slots finishes in that order while both wait, so that each
+    pair meets both its slot-number order and the reverse."""
+    q = list(range(num_slots))
+    rng.shuffle(q)
+    rest = q[3:-1]
+    rng.shuffle(rest)
+    rounds = [
+        (q[0], q[1:]),
+        (q[-1], q[-2::-1]),
+        (q[1], [q[0], q[-1], q[2]] + rest),
+        (q[2], [q[-1], q[0], q[1]] + rest[::-1]),
+    ]
+    covered = set()
+    for _, order in rounds:
+        covered |= {(a, b) for i, a in enumerate(order) for b in order[i + 1:]}
+    assert len(covered) == num_slots * (num_slots - 1), 'finish orders miss a pair'
+    return rounds
+
+
+def finish_order(s, rng):
+    """Result passes go oldest finished first. In each round one slot's
+    packet is held at its header while the others finish in the round's order,
+    and the packets must follow that order. The saturation flag alternates
+    along the order, so that each trailer differs from the pass that issues
+    its first steps while the trailer waits for its fit."""
+    n = s.model.num_slots
+    s.sync_all()
+    for slot in range(n):
+        s.context(140 + slot, 1, slot, 2, 3000, chan=slot)
+    for number, (held, order) in enumerate(order_rounds(n, rng)):
+        sequence = [held] + order
+        saturated = {slot: (k + number) % 2 == 0 for k, slot in enumerate(sequence)}
+
+        def probe(slot, expect):
+            if saturated[slot]:
+                s.symbol(slot, 140 + slot, mode=2, ai=-32768, aq=32767, expect=expect)
+            else:
+                s.symbol(slot, 140 + slot, prof=0, noise=100, seed=rng.randrange(1, 1 << 32),
+                         expect=expect)
+
+        for slot in sequence:
+            if s.model.slots[slot].state != 'idle':
+                s.sync_slot(slot)
+            probe(slot, 'first')
+        s.hold_at_header()
+        probe(held, 'add')
+        s.sync_header(held)
+        for slot in order:
+            probe(slot, 'add')
+        s.ready(1)
+    s.sync_all()
+    s.status()
 
 
 RUNS = [

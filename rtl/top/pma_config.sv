@@ -174,7 +174,8 @@ module pma_config
     endcase
   end
 
-  // The response goes out in the cycle of cfg_done_valid when the response register is free.
+  // The response goes out in the cycle of cfg_done_valid when the response register is free;
+  // otherwise the controller's answer is kept for the later response.
   assign respond = (state_q == CFG_RESPOND || (state_q == CFG_WAIT && cfg_done_valid)) && (!rsp_valid_q || rsp_ready);
   assign status = state_q == CFG_WAIT ? cfg_done_status : status_q;
   assign slot = state_q == CFG_WAIT ? cfg_done_slot : slot_q;
@@ -222,6 +223,9 @@ module pma_config
       slot_q <= '0;
     end else if (state_q == CFG_SCALE) begin
       status_q <= bad_count ? STATUS_BAD_COUNT : STATUS_BAD_SLOT;
+    end else if (state_q == CFG_WAIT && cfg_done_valid) begin
+      status_q <= cfg_done_status;
+      slot_q <= cfg_done_slot;
     end
   end
 
