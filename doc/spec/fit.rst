@@ -112,9 +112,12 @@ Number formats
    * - Denominator D
      - 41, unsigned
      - at most 1,466,015,154,176 (all 2048 included)
+   * - Moment terms and accumulators
+     - 40 (level), 48 (phase)
+     - modulo 2^40 and 2^48, exact in the captured Sxy
    * - Solver accumulator
      - 71, signed
-     - every dividend below 2^70
+     - every dividend below 2^70, added as 48 and 23 bits
    * - Outputs
      - 24, signed
      - saturated
@@ -197,8 +200,8 @@ Pipeline
 
 Stage k holds the registers written k cycles after a step is presented at the
 ports. The port registers take ``est_*`` directly. A stage holds at most one
-wide carry-propagate adder, or one product written as a carry-save tree, or
-two of the short adders of the late CORDIC iterations.
+wide carry-propagate adder, or one product or sum of three terms written as a
+carry-save tree, or two of the short adders of the late CORDIC iterations.
 
 .. list-table::
    :header-rows: 1
@@ -224,31 +227,37 @@ two of the short adders of the late CORDIC iterations.
      -
    * - 15
      - angle in two partial sums
-     - level step sums, position p, p²
+     - position p and p², lane counts, level pair sums
    * - 16
      - phase code φ
-     - level step terms, the product 4p ΣL in two halves
+     - level step sums, lane counts times p and p²
    * - 17
      -
-     - step differences of the unwrap, level and index accumulators
+     - step differences of the unwrap, level running sum, index step terms
    * - 18
      -
-     - running sums inside the step, level capture
+     - running sums inside the step, index accumulators, level moment term
    * - 19
      -
-     - offset loop, unwrapped u
+     - offset loop, unwrapped u, level moment accumulator
    * - 20
      -
-     - phase step sums
+     - phase pair sums, level Sxy capture
    * - 21
      -
-     - phase step term, the product 4p Σu in two halves
+     - phase step sums
    * - 22
      -
-     - phase accumulators
+     - phase running sum
    * - 23
      -
-     - phase capture, solver start
+     - phase moment term
+   * - 24
+     -
+     - phase moment accumulator
+   * - 25
+     -
+     - phase Sxy capture, solver start
 
 The unwrap carries two things from step to step. The raw φ of the last
 included subcarrier is carried through multiplexers only, in stage 17, and
@@ -258,27 +267,84 @@ stage 19, which adds the step's total to the u of the last included
 subcarrier. A step with ``est_first`` restarts both loops and every
 accumulator.
 
-A step's level and index terms reach their accumulators 17 cycles after the
-step is presented, and its phase terms 22 cycles after. The accumulators are
-copied to capture registers one cycle after the last step was added, so a new
-pass can start in the cycle after ``est_last`` and add into the same
-accumulators while the solver reads the copy.
+The band forms the moments against x without a product by the position. For
+a value y (L or u), let T_p be the sum of step p's values, M_p = Σ k y(4p + k)
+its lane moment, and R_p = T_0 + ... + T_p the running sum. A pass of exactly
+512 steps then gives::
 
-The stage delays are so far estimates from synthesis alone, with the
-technology mapper run on each unit with LVT cells at the slow corner and no
-placement. The lanes, the unwrap and the solver come to 540 to 730 ps. The
-worst path of the sums is 950 ps, from the step sum of L through the lower
-half of its product, and it has to be closed in the flow.
+    Sxy = Σ (4p T_p + M_p) = 2048 R_511 + Σ (M_p - 4 R_p)
+
+R_511 is Sy. Each moment needs the running sum, one moment term M_p - 4 R_p
+per step (zero in a bubble), a second accumulator, and an add of 2048 Sy at
+the capture. The moment terms and their accumulators wrap at the width of
+Sxy (40 bits for the level, 48 for the phase), which is exact because the
+final Sxy fits. The identity holds only for a pass of positions 0 to 511, which
+the interface guarantees and an assertion checks. For the index sums, p² is
+kept by adding 2p + 1 at every step, and n p, (Σk) p and n p² are each a sum
+of three shifted terms, because n and Σk have 3 bits.
+
+A step's terms reach their accumulators, and a pass's sums are captured, at
+these stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sum
+     - Accumulated
+     - Captured
+   * - Sy of the level (running sum)
+     - 17
+     - 18
+   * - n, Sx, Sxx
+     - 18
+     - 19
+   * - Sxy of the level
+     - 19
+     - 20
+   * - Sy of the phase (running sum)
+     - 22
+     - 23
+   * - Sxy of the phase
+     - 24
+     - 25
+
+Every sum is copied to its capture register one cycle after the pass's last
+step was added, so a new pass can start in the cycle after ``est_last`` and
+add into the same accumulators while the solver reads the copies.
+
+After placement at 980 ps, with ideal clocks and placement parasitics, the
+worst stages are CORDIC iteration 3 (-1.3 ps) and the log magnitude output
+(-0.2 ps). The sums and the solver meet the period. At 941 ps stages of 16 to
+23 logic levels miss by up to 40 ps. The run record "Fit engine:
+pipelining of the sums and the solver" gives the figures.
 
 Solver
 ~~~~~~
 
-The solver has one 71-bit adder. Products are formed by shift and add, one
+The solver has one 71-bit accumulator, with its adder split into a low part
+of 48 bits and a high part of 23 bits. The low part adds in the cycle of a
+step and registers its carry. The high part adds in the next cycle, from that
+carry and registered operands. Products are formed by shift and add, one
 multiplier bit per cycle, with n (12 bits), Sx (21) or Sxx (32) as the
-multiplier. Each quotient is a restoring division, one bit per cycle. For a
-result scaled by 2^a / 2^b, the dividend is \|N\| 2^(a+1) + D 2^b and the
-divisor starts at D 2^(b+24). Twenty-four quotient bits follow, and a set
-top bit means a rounded magnitude of 2^23 or more, which saturates.
+multiplier, and the high half of a product's last step settles in the cycle
+after it. D fits in the low part, so the next step can load it at once.
+
+For a result scaled by 2^a / 2^b, both multiplicands of the numerator are
+loaded already shifted left by a + 1, so the difference of the two products
+is N 2^(a+1). After one settle cycle, a round step forms the dividend
+X = \|N\| 2^(a+1) + D 2^b, and a load cycle reads its high half from the
+adder and sets up the division. The quotient is X / 2^(b+1) over D, rounded
+down, which is \|N\| 2^a / (D 2^b) rounded to nearest with halves away from
+zero. It is a restoring division, one quotient bit per cycle, on the low part
+alone. After the first quotient bit the remainder stays below 2^42, except in
+a result that saturates, where only the first bit is used. Twenty-four
+quotient bits follow, and a set top bit means a rounded magnitude of 2^23 or
+more, which saturates.
+
+A result step thus takes a load, the first product (12 cycles by n or 32 by
+Sxx), a load, the second product (21 cycles by Sx), a settle, a round, a load,
+24 quotient bits and a write.
 
 .. list-table::
    :header-rows: 1
@@ -291,23 +357,25 @@ top bit means a rounded magnitude of 2^23 or more, which saturates.
      - 35
      - kept for all four divisions
    * - delay: n Sxy - Sx Sy, divide
-     - 62
+     - 63
      - a = 8, sign inverted
    * - phase: Sxx Sy - Sx Sxy, divide
-     - 82
+     - 83
      - a = 0
    * - tilt: as delay, for L
-     - 62
+     - 63
      - a = 8
    * - level: as phase, for L
-     - 82
+     - 83
      - b = 4
    * - Total
-     - 323
+     - 327
      -
 
-The sequence does not depend on the data, so the latency is fixed:
-``fit_valid`` is high 347 cycles after the cycle in which ``est_last`` is
+The sequence does not depend on the data, so the latency is fixed. The flags
+reach the solver's start 25 cycles after ``est_last`` is presented, the first
+load follows one cycle later, and the sequence takes 327 cycles, so
+``fit_valid`` is high 353 cycles after the cycle in which ``est_last`` is
 presented. That is within the 400 cycles that the interface allows, and
 shorter than a pass of 512 steps, so the solver is always idle when the next
 pass is captured. ``fit_delay``, ``fit_phase`` and ``fit_tilt`` are written as
@@ -379,11 +447,19 @@ atan2 and log10, and the fits against a floating-point least-squares fit of
 the same data and against the channel that made the data. It was seen to fail
 on a channel whose delay is too large for its gap.
 
-The RTL was compared bit for bit with the model in a stand-alone simulation of
-``pma_fit``. The run had 952 passes of random channels with delay, tilt and
-noise, exclusion patterns, garbage in excluded lanes, the corner cases above,
-back-to-back passes, gaps between steps and between passes, and 134 core
-resets in mid-pass, each followed by a step in the first cycle after reset.
-Every fit matched, with ``fit_valid`` 347 cycles after ``est_last``. A
-four-state simulation showed no unknown output during or after reset. In the
-project the partition is tested where it stands, by the top-level testbench.
+Before the sums and the solver were pipelined as above, the RTL was compared
+bit for bit with the model in a stand-alone simulation of ``pma_fit``. That
+run had 952 passes of random channels with delay, tilt and noise, exclusion
+patterns, garbage in excluded lanes, the corner cases above, back-to-back
+passes, gaps between steps and between passes, and 134 core resets in
+mid-pass, each followed by a step in the first cycle after reset. Every fit
+matched. It has not been repeated on the current RTL.
+
+The current RTL passes the top-level testbench, which compares every fit bit
+for bit with the model. A short stand-alone simulation of ``pma_fit`` with six
+passes (a full band, an interior gap of 128 positions with gaps between steps,
+the narrow channel, n = 0, n = 1, and back-to-back passes) matched the model
+on every fit, with ``fit_valid`` 353 cycles after ``est_last`` each time. Its
+four-state run showed no unknown output once the registered reset had reached
+the outputs. It had no reset in mid-pass. In the project the partition is
+tested where it stands, by the top-level testbench.

@@ -29,7 +29,7 @@ module pma_fit
   output logic [FIT_CHAINS-1:0]      scan_out
 );
 
-  localparam int STAGES = 22;            // flag stages that the units read
+  localparam int STAGES = 24;            // flag stages that the units read
   localparam int LEVEL_W = 19;
   localparam int UNWRAPPED_W = 27;
 
@@ -188,34 +188,28 @@ module pma_fit
   logic signed [47:0] sum_x_phase;
 
   pma_fit_sums u_sums (
-    .clk             (datapath_clk),
-    .reset_n         (reset_n_q),
-    .level_valid     (valid_q[14]),
-    .level_first     (first_q[14]),
-    .level_last      (last_q[14]),
-    .level_incl      (incl_q[14]),
-    .level           (level),
-    .level_sum_first (first_q[16]),
-    .level_sum_last  (last_q[17]),
-    .phase_valid     (valid_q[19]),
-    .phase_first     (first_q[19]),
-    .phase           (unwrapped),
-    .phase_sum_first (first_q[21]),
-    .phase_sum_last  (last_q[22]),
-    .count           (count),
-    .sum_x           (sum_x),
-    .sum_xx          (sum_xx),
-    .sum_level       (sum_level),
-    .sum_x_level     (sum_x_level),
-    .sum_phase       (sum_phase),
-    .sum_x_phase     (sum_x_phase)
+    .clk         (datapath_clk),
+    .reset_n     (reset_n_q),
+    .valid       (valid_q[22:14]),
+    .first       (first_q[23:14]),
+    .last        (last_q[24:14]),
+    .level_incl  (incl_q[14]),
+    .level       (level),
+    .phase       (unwrapped),
+    .count       (count),
+    .sum_x       (sum_x),
+    .sum_xx      (sum_xx),
+    .sum_level   (sum_level),
+    .sum_x_level (sum_x_level),
+    .sum_phase   (sum_phase),
+    .sum_x_phase (sum_x_phase)
   );
 
   // SOLVER
   pma_fit_solver u_solver (
     .clk         (datapath_clk),
     .reset_n     (reset_n_q),
-    .start       (last_q[22]),
+    .start       (last_q[24]),
     .count       (count),
     .sum_x       (sum_x),
     .sum_xx      (sum_xx),

@@ -27,6 +27,8 @@ module pma_fit_solver
 );
 
   localparam int WIDTH = 71;
+  localparam int LOW = 48;               // low part of the split adder
+  localparam int HIGH = WIDTH - LOW;
 
   typedef enum logic [2:0] {
     DENOMINATOR,
@@ -42,8 +44,9 @@ module pma_fit_solver
   logic multiply_first_q;
   logic load_second_q;
   logic multiply_second_q;
-  logic magnitude_q;
+  logic settle_q;
   logic round_q;
+  logic load_divide_q;
   logic divide_q;
   logic write_q;
 
@@ -57,7 +60,9 @@ module pma_fit_solver
 
   // OPERANDS
   // Each result is a difference of two products over the denominator
-  // n * Sxx - Sx^2. The second product always has Sx as multiplier.
+  // n * Sxx - Sx^2. The second product always has Sx as multiplier. Both
+  // multiplicands are loaded already scaled by 2^(a+1), so the difference
+  // is the numerator scaled as the dividend needs it.
   logic [WIDTH-1:0] first_multiplicand;
   logic [WIDTH-1:0] second_multiplicand;
   logic             offset_result;         // intercept, not slope
@@ -70,20 +75,20 @@ module pma_fit_solver
         second_multiplicand = WIDTH'(sum_x);
       end
       DELAY: begin
-        first_multiplicand = WIDTH'(sum_x_phase);
-        second_multiplicand = WIDTH'(sum_phase);
+        first_multiplicand = WIDTH'(sum_x_phase) << 9;
+        second_multiplicand = WIDTH'(sum_phase) << 9;
       end
       PHASE: begin
-        first_multiplicand = WIDTH'(sum_phase);
-        second_multiplicand = WIDTH'(sum_x_phase);
+        first_multiplicand = WIDTH'(sum_phase) << 1;
+        second_multiplicand = WIDTH'(sum_x_phase) << 1;
       end
       TILT: begin
-        first_multiplicand = WIDTH'(sum_x_level);
-        second_multiplicand = WIDTH'(sum_level);
+        first_multiplicand = WIDTH'(sum_x_level) << 9;
+        second_multiplicand = WIDTH'(sum_level) << 9;
       end
       default: begin
-        first_multiplicand = WIDTH'(sum_level);
-        second_multiplicand = WIDTH'(sum_x_level);
+        first_multiplicand = WIDTH'(sum_level) << 1;
+        second_multiplicand = WIDTH'(sum_x_level) << 1;
       end
     endcase
   end
@@ -91,19 +96,70 @@ module pma_fit_solver
   assign offset_result = (result_q == PHASE) || (result_q == LEVEL);
   assign level_result = (result_q == LEVEL);
 
-  // SHARED ADDER
-  // The subtraction carry goes in through an extra low bit.
-  logic                    subtract;
-  logic [WIDTH-1:0]        augend;
-  logic [WIDTH-1:0]        addend;
-  logic [WIDTH:0]          wide;
-  logic signed [WIDTH-1:0] total;
+  // SPLIT ADDER
+  // The low 48 bits add in the cycle of a step and register their carry.
+  // The high 23 bits add one cycle later from registered operands, so a
+  // product still takes one step per multiplier bit, and its last high
+  // half settles in the following cycle. The quotient steps use the low
+  // part alone, because the remainder is narrower than 48 bits.
+  logic            multiply;
+  logic            product_bit;
+  logic            invert;
+  logic [LOW-1:0]  augend;
+  logic [LOW-1:0]  addend;
+  logic            carry_in;
+  logic [LOW:0]    low_sum;
 
-  assign subtract = multiply_second_q || divide_q || (magnitude_q && accumulator_q[WIDTH-1]);
-  assign augend = magnitude_q ? WIDTH'(0) : accumulator_q;
-  assign addend = magnitude_q ? accumulator_q : multiplicand_q;
-  assign wide = {augend, 1'b1} + {subtract ? ~addend : addend, subtract};
-  assign total = wide[WIDTH:1];
+  logic            high_active_q;
+  logic            high_invert_q;
+  logic [HIGH-1:0] high_addend_q;
+  logic            carry_q;
+  logic [HIGH-1:0] high_sum;
+
+  assign multiply = multiply_first_q || multiply_second_q;
+  assign product_bit = multiply && multiplier_q[0];
+  assign invert = round_q && accumulator_q[WIDTH-1];
+
+  // QUOTIENT STEP
+  // The remainder r (at most 46 bits after the load, below 2^42 after the
+  // first step unless the result saturates) is shifted and takes the next
+  // dividend bit. A bit set above bit 41 means r >= D at once.
+  logic [46:0] shifted;
+  logic        quotient_bit;
+
+  assign shifted = {accumulator_q[45:0], multiplier_q[23]};
+
+  always_comb begin
+    if (divide_q) begin
+      augend = LOW'(shifted[41:0]);
+      addend = ~LOW'(denominator_q);
+      carry_in = 1'b1;
+    end else if (round_q) begin
+      augend = accumulator_q[LOW-1:0] ^ {LOW{invert}};
+      addend = level_result ? LOW'(denominator_q) << 4 : LOW'(denominator_q);
+      carry_in = invert;
+    end else begin
+      augend = accumulator_q[LOW-1:0];
+      addend = product_bit ? multiplicand_q[LOW-1:0] ^ {LOW{multiply_second_q}} : LOW'(0);
+      carry_in = product_bit && multiply_second_q;
+    end
+  end
+
+  assign low_sum = {1'b0, augend} + {1'b0, addend} + (LOW+1)'(carry_in);
+  assign quotient_bit = (|shifted[46:42]) || !low_sum[LOW-1];
+
+  assign high_sum = (accumulator_q[WIDTH-1:LOW] ^ {HIGH{high_invert_q}}) + high_addend_q + HIGH'(carry_q);
+
+  // The round step forms the dividend X = |N| 2^(a+1) + D 2^b, and the
+  // quotient takes X >> (b+1) over D. Its high half settles in the load
+  // cycle, which reads it from the adder.
+  logic [WIDTH-1:0] dividend;
+  logic [45:0]      remainder_start;
+  logic [23:0]      dividend_low;
+
+  assign dividend = {high_sum, accumulator_q[LOW-1:0]};
+  assign remainder_start = level_result ? 46'(dividend[WIDTH-1:29]) : 46'(dividend[WIDTH-1:25]);
+  assign dividend_low = level_result ? dividend[28:5] : dividend[24:1];
 
   // RESULT FORMAT
   // Bit 23 of the quotient set means a rounded magnitude of 2^23 or more.
@@ -135,8 +191,9 @@ module pma_fit_solver
       multiply_first_q <= 1'b0;
       load_second_q <= 1'b0;
       multiply_second_q <= 1'b0;
-      magnitude_q <= 1'b0;
+      settle_q <= 1'b0;
       round_q <= 1'b0;
+      load_divide_q <= 1'b0;
       divide_q <= 1'b0;
       write_q <= 1'b0;
       result_q <= DENOMINATOR;
@@ -147,9 +204,10 @@ module pma_fit_solver
       multiply_first_q <= load_first_q || (multiply_first_q && !last_step);
       load_second_q <= multiply_first_q && last_step;
       multiply_second_q <= load_second_q || (multiply_second_q && !last_step);
-      magnitude_q <= multiply_second_q && last_step && result_q != DENOMINATOR;
-      round_q <= magnitude_q;
-      divide_q <= round_q || (divide_q && !last_step);
+      settle_q <= multiply_second_q && last_step && result_q != DENOMINATOR;
+      round_q <= settle_q;
+      load_divide_q <= round_q;
+      divide_q <= load_divide_q || (divide_q && !last_step);
       write_q <= divide_q && last_step;
       if (multiply_second_q && last_step && result_q == DENOMINATOR) begin
         result_q <= DELAY;
@@ -172,8 +230,27 @@ module pma_fit_solver
     end
   end
 
+  // The high half runs in the cycle after every low add of a product or
+  // of the round step, whatever the sequence does next.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      high_active_q <= 1'b0;
+    end else begin
+      high_active_q <= multiply || round_q;
+    end
+  end
+
   // DATAPATH
   always_ff @(posedge clk) begin
+    carry_q <= low_sum[LOW];
+    high_invert_q <= invert;
+    high_addend_q <= product_bit ? multiplicand_q[WIDTH-1:LOW] ^ {HIGH{multiply_second_q}} : HIGH'(0);
+
+    if (high_active_q) begin
+      accumulator_q[WIDTH-1:LOW] <= high_sum;
+    end
+
+    // The denominator is complete in the low part, where it fits.
     if (load_first_q) begin
       accumulator_q <= '0;
       multiplicand_q <= first_multiplicand;
@@ -184,10 +261,8 @@ module pma_fit_solver
       end
     end
 
-    if (multiply_first_q || multiply_second_q) begin
-      if (multiplier_q[0]) begin
-        accumulator_q <= total;
-      end
+    if (multiply) begin
+      accumulator_q[LOW-1:0] <= low_sum[LOW-1:0];
       multiplicand_q <= multiplicand_q << 1;
       multiplier_q <= multiplier_q >> 1;
       steps_q <= steps_q - 5'd1;
@@ -199,26 +274,20 @@ module pma_fit_solver
       steps_q <= 5'd20;
     end
 
-    // The dividend is |N| 2^(a+1) + D 2^b, with a = 8 for a slope and
-    // b = 4 for the level, and the first divisor is D 2^(b+24).
-    if (magnitude_q) begin
-      accumulator_q <= offset_result ? total << 1 : total << 9;
-      multiplicand_q <= level_result ? WIDTH'(denominator_q) << 4 : WIDTH'(denominator_q);
+    if (round_q) begin
+      accumulator_q[LOW-1:0] <= low_sum[LOW-1:0];
       negative_q <= accumulator_q[WIDTH-1] ^ (result_q == DELAY);
     end
 
-    if (round_q) begin
-      accumulator_q <= total;
-      multiplicand_q <= level_result ? WIDTH'(denominator_q) << 28 : WIDTH'(denominator_q) << 24;
+    if (load_divide_q) begin
+      accumulator_q[45:0] <= remainder_start;
+      multiplier_q[23:0] <= dividend_low;
       steps_q <= 5'd23;
     end
 
     if (divide_q) begin
-      if (!total[WIDTH-1]) begin
-        accumulator_q <= total;
-      end
-      multiplicand_q <= multiplicand_q >> 1;
-      multiplier_q <= {multiplier_q[30:0], !total[WIDTH-1]};
+      accumulator_q[45:0] <= quotient_bit ? 46'(low_sum[41:0]) : shifted[45:0];
+      multiplier_q <= {multiplier_q[30:0], quotient_bit};
       steps_q <= steps_q - 5'd1;
     end
   end

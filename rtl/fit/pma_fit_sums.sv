@@ -5,25 +5,17 @@ module pma_fit_sums
   input  logic                       clk,
   input  logic                       reset_n,
 
+  // STEP FLAGS, INDEXED BY STAGE
+  input  logic [22:14]               valid,
+  input  logic [23:14]               first,
+  input  logic [24:14]               last,
+
   // STAGE 14
-  input  logic                       level_valid,
-  input  logic                       level_first,
-  input  logic                       level_last,
   input  logic [LANES-1:0]           level_incl,
   input  logic [LANES*19-1:0]        level,
 
-  // STAGES 16 AND 17
-  input  logic                       level_sum_first,
-  input  logic                       level_sum_last,
-
   // STAGE 19
-  input  logic                       phase_valid,
-  input  logic                       phase_first,
   input  logic [LANES*27-1:0]        phase,          // zero when excluded
-
-  // STAGES 21 AND 22
-  input  logic                       phase_sum_first,
-  input  logic                       phase_sum_last,
 
   // SUMS OF THE LAST PASS
   output logic [11:0]                count,
@@ -35,15 +27,31 @@ module pma_fit_sums
   output logic signed [47:0]         sum_x_phase
 );
 
-  // Subcarrier x = 4 * position + k for lane k, so every sum against x is
-  // split into a position term, formed once per step, and a lane term.
+  // Subcarrier x = 4 p + k for lane k at position p. The moments against x
+  // are formed without a product by p. With T_p the step sum and M_p the
+  // lane moment sum of k times the value, and R_p the running sum of T
+  // after step p, a pass of exactly 512 steps gives
+  //   sum (4 p T_p + M_p) = 2048 R_511 + sum (M_p - 4 R_p),
+  // so each moment needs one running sum, one difference per step and a
+  // second accumulator, all in modular arithmetic of the result's width.
 
-  // STAGE 15: STEP SUMS OF THE LEVEL PATH
-  logic [8:0]  position_q;
+  // STAGE 15: POSITION, LANE COUNTS, LEVEL PAIRS
+  logic [8:0]  position_q;             // position of the next step
+  logic [17:0] square_q;               // its square
   logic [8:0]  position;
-  logic [18:0] lane_level [LANES];
+  logic [17:0] square;
 
-  assign position = level_first ? 9'd0 : position_q;
+  assign position = first[14] ? 9'd0 : position_q;
+  assign square = first[14] ? 18'd0 : square_q;
+
+  always_ff @(posedge clk) begin
+    if (valid[14]) begin
+      position_q <= position + 9'd1;
+      square_q <= square + 18'({position, 1'b1});
+    end
+  end
+
+  logic [18:0] lane_level [LANES];
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
@@ -53,96 +61,110 @@ module pma_fit_sums
 
   logic [8:0]  position_15_q;
   logic [17:0] square_15_q;
-  logic [2:0]  lanes_15_q;
-  logic [2:0]  lane_sum_15_q;
-  logic [3:0]  lane_square_15_q;
-  logic [20:0] level_sum_15_q;
-  logic [21:0] level_moment_15_q;
+  logic [2:0]  lanes_15_q;             // included lanes
+  logic [2:0]  lane_sum_15_q;          // sum of k over included lanes
+  logic [3:0]  lane_square_15_q;       // sum of k^2
+  logic [19:0] level_low_15_q;         // lanes 0 and 1
+  logic [19:0] level_high_15_q;        // lanes 2 and 3
+  logic [19:0] level_odd_15_q;         // lanes 1 and 3
 
   always_ff @(posedge clk) begin
-    position_q <= position + 9'(level_valid);
     position_15_q <= position;
-    square_15_q <= position * position;
+    square_15_q <= square;
     lanes_15_q <= 3'(level_incl[0]) + 3'(level_incl[1]) + 3'(level_incl[2]) + 3'(level_incl[3]);
     lane_sum_15_q <= 3'(level_incl[1]) + (level_incl[2] ? 3'd2 : 3'd0) + (level_incl[3] ? 3'd3 : 3'd0);
     lane_square_15_q <= 4'(level_incl[1]) + (level_incl[2] ? 4'd4 : 4'd0) + (level_incl[3] ? 4'd9 : 4'd0);
-    level_sum_15_q <= 21'(lane_level[0]) + 21'(lane_level[1]) + 21'(lane_level[2]) + 21'(lane_level[3]);
-    level_moment_15_q <= 22'(lane_level[1]) + 22'({lane_level[2], 1'b0}) + 22'(lane_level[3]) + 22'({lane_level[3], 1'b0});
+    level_low_15_q <= 20'(lane_level[0]) + 20'(lane_level[1]);
+    level_high_15_q <= 20'(lane_level[2]) + 20'(lane_level[3]);
+    level_odd_15_q <= 20'(lane_level[1]) + 20'(lane_level[3]);
   end
 
-  // STAGE 16: STEP TERMS
-  // The product 4 p sum L is written as its partial products and split in
-  // two by the bits of p, the lane term riding in the lower half, so that
-  // each half is a short carry-save tree. The accumulator adds both halves.
-  logic [32:0] level_low;
-  logic [32:0] level_high;
-
-  always_comb begin
-    level_low = 33'(level_moment_15_q);
-    for (int j = 0; j < 5; j++) begin
-      level_low = level_low + (position_15_q[j] ? 33'(level_sum_15_q) << (j + 2) : 33'd0);
-    end
-  end
-
-  always_comb begin
-    level_high = '0;
-    for (int j = 5; j < 9; j++) begin
-      level_high = level_high + (position_15_q[j] ? 33'(level_sum_15_q) << (j + 2) : 33'd0);
-    end
-  end
-
+  // STAGE 16: LEVEL STEP SUMS, INDEX PRODUCTS BY THE LANE COUNTS
   logic [2:0]  lanes_16_q;
-  logic [12:0] step_x_q;               // 4 p n + sum k
-  logic [24:0] step_xx_q;              // 16 p^2 n + 8 p sum k + sum k^2
-  logic [20:0] level_sum_16_q;
-  logic [32:0] level_low_q;            // 4 p sum L + sum k L, low bits of p
-  logic [32:0] level_high_q;           // high bits of p
+  logic [2:0]  lane_sum_16_q;
+  logic [3:0]  lane_square_16_q;
+  logic [10:0] lanes_position_q;       // n p
+  logic [11:0] sum_position_q;         // (sum k) p
+  logic [20:0] lanes_square_q;         // n p^2
+  logic [20:0] level_sum_16_q;         // T
+  logic [21:0] level_moment_16_q;      // M = L1 + 2 L2 + 3 L3
 
   always_ff @(posedge clk) begin
     lanes_16_q <= lanes_15_q;
-    step_x_q <= (13'(position_15_q) * 13'(lanes_15_q) << 2) + 13'(lane_sum_15_q);
-    step_xx_q <= (25'(square_15_q) * 25'(lanes_15_q) << 4) + (25'(position_15_q) * 25'(lane_sum_15_q) << 3)
-               + 25'(lane_square_15_q);
-    level_sum_16_q <= level_sum_15_q;
-    level_low_q <= level_low;
-    level_high_q <= level_high;
+    lane_sum_16_q <= lane_sum_15_q;
+    lane_square_16_q <= lane_square_15_q;
+    lanes_position_q <= (lanes_15_q[2] ? 11'(position_15_q) << 2 : 11'd0)
+                      + (lanes_15_q[1] ? 11'(position_15_q) << 1 : 11'd0)
+                      + (lanes_15_q[0] ? 11'(position_15_q) : 11'd0);
+    sum_position_q <= (lane_sum_15_q[2] ? 12'(position_15_q) << 2 : 12'd0)
+                    + (lane_sum_15_q[1] ? 12'(position_15_q) << 1 : 12'd0)
+                    + (lane_sum_15_q[0] ? 12'(position_15_q) : 12'd0);
+    lanes_square_q <= (lanes_15_q[2] ? 21'(square_15_q) << 2 : 21'd0)
+                    + (lanes_15_q[1] ? 21'(square_15_q) << 1 : 21'd0)
+                    + (lanes_15_q[0] ? 21'(square_15_q) : 21'd0);
+    level_sum_16_q <= 21'(level_low_15_q) + 21'(level_high_15_q);
+    level_moment_16_q <= 22'(level_odd_15_q) + 22'({level_high_15_q, 1'b0});
   end
 
-  // STAGE 17: LEVEL AND INDEX ACCUMULATORS
-  // level_sum_first is the stage 16 flag and level_sum_last the stage 17
-  // one, so a pass is captured from the accumulators in the cycle after its
-  // last step was added, while the next pass may already be adding.
+  // STAGE 17: INDEX STEP TERMS, LEVEL RUNNING SUM
+  logic [2:0]  lanes_17_q;
+  logic [12:0] step_x_q;               // 4 p n + sum k
+  logic [24:0] step_xx_q;              // 16 p^2 n + 8 p sum k + sum k^2
+  logic [29:0] level_total_q;          // R
+  logic [21:0] level_moment_17_q;
+
+  always_ff @(posedge clk) begin
+    lanes_17_q <= lanes_16_q;
+    step_x_q <= {lanes_position_q, 2'b00} + 13'(lane_sum_16_q);
+    step_xx_q <= {lanes_square_q, 4'd0} + 25'({sum_position_q, 3'd0}) + 25'(lane_square_16_q);
+    level_total_q <= (first[16] ? 30'd0 : level_total_q) + 30'(level_sum_16_q);
+    level_moment_17_q <= level_moment_16_q;
+  end
+
+  // STAGE 18: INDEX ACCUMULATORS, LEVEL MOMENT TERM
+  // The moment term is zero in a bubble, because -4 R is not.
   logic [11:0] count_q;
   logic [20:0] sum_x_q;
   logic [31:0] sum_xx_q;
-  logic [29:0] sum_level_q;
-  logic [39:0] sum_x_level_q;
+  logic [39:0] level_term_q;           // M - 4 R
 
   always_ff @(posedge clk) begin
-    count_q <= (level_sum_first ? 12'd0 : count_q) + 12'(lanes_16_q);
-    sum_x_q <= (level_sum_first ? 21'd0 : sum_x_q) + 21'(step_x_q);
-    sum_xx_q <= (level_sum_first ? 32'd0 : sum_xx_q) + 32'(step_xx_q);
-    sum_level_q <= (level_sum_first ? 30'd0 : sum_level_q) + 30'(level_sum_16_q);
-    sum_x_level_q <= (level_sum_first ? 40'd0 : sum_x_level_q) + 40'(level_low_q) + 40'(level_high_q);
+    count_q <= (first[17] ? 12'd0 : count_q) + 12'(lanes_17_q);
+    sum_x_q <= (first[17] ? 21'd0 : sum_x_q) + 21'(step_x_q);
+    sum_xx_q <= (first[17] ? 32'd0 : sum_xx_q) + 32'(step_xx_q);
+    level_term_q <= valid[17] ? 40'(level_moment_17_q) - (40'(level_total_q) << 2) : 40'd0;
   end
 
-  // STAGE 18: CAPTURE
   always_ff @(posedge clk) begin
-    if (level_sum_last) begin
-      count <= count_q;
-      sum_x <= sum_x_q;
-      sum_xx <= sum_xx_q;
-      sum_level <= sum_level_q;
-      sum_x_level <= sum_x_level_q;
+    if (last[17]) begin
+      sum_level <= level_total_q;
     end
   end
 
-  // STAGE 20: STEP SUMS OF THE PHASE PATH
-  logic [8:0]         phase_position_q;
-  logic [8:0]         phase_position;
-  logic signed [26:0] lane_phase [LANES];
+  // STAGE 19: LEVEL MOMENT ACCUMULATOR, INDEX CAPTURE
+  logic [39:0] level_moment_q;
 
-  assign phase_position = phase_first ? 9'd0 : phase_position_q;
+  always_ff @(posedge clk) begin
+    level_moment_q <= (first[18] ? 40'd0 : level_moment_q) + level_term_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (last[18]) begin
+      count <= count_q;
+      sum_x <= sum_x_q;
+      sum_xx <= sum_xx_q;
+    end
+  end
+
+  // STAGE 20: LEVEL MOMENT CAPTURE
+  always_ff @(posedge clk) begin
+    if (last[19]) begin
+      sum_x_level <= (40'(sum_level) << 11) + level_moment_q;
+    end
+  end
+
+  // STAGE 20: PHASE PAIRS
+  logic signed [26:0] lane_phase [LANES];
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
@@ -150,67 +172,66 @@ module pma_fit_sums
     end
   end
 
-  logic [8:0]         phase_position_20_q;
-  logic signed [28:0] phase_sum_20_q;
-  logic signed [29:0] phase_moment_20_q;
+  logic signed [27:0] phase_low_20_q;
+  logic signed [27:0] phase_high_20_q;
+  logic signed [27:0] phase_odd_20_q;
 
   always_ff @(posedge clk) begin
-    phase_position_q <= phase_position + 9'(phase_valid);
-    phase_position_20_q <= phase_position;
-    phase_sum_20_q <= 29'(lane_phase[0]) + 29'(lane_phase[1]) + 29'(lane_phase[2]) + 29'(lane_phase[3]);
-    phase_moment_20_q <= 30'(lane_phase[1]) + 30'(lane_phase[2]) + 30'(lane_phase[2])
-                       + 30'(lane_phase[3]) + 30'(lane_phase[3]) + 30'(lane_phase[3]);
+    phase_low_20_q <= 28'(lane_phase[0]) + 28'(lane_phase[1]);
+    phase_high_20_q <= 28'(lane_phase[2]) + 28'(lane_phase[3]);
+    phase_odd_20_q <= 28'(lane_phase[1]) + 28'(lane_phase[3]);
   end
 
-  // STAGE 21: STEP TERM
-  logic signed [40:0] phase_low;
-  logic signed [40:0] phase_high;
-
-  always_comb begin
-    phase_low = 41'(phase_moment_20_q);
-    for (int j = 0; j < 5; j++) begin
-      phase_low = phase_low + (phase_position_20_q[j] ? 41'(phase_sum_20_q) <<< (j + 2) : 41'sd0);
-    end
-  end
-
-  always_comb begin
-    phase_high = '0;
-    for (int j = 5; j < 9; j++) begin
-      phase_high = phase_high + (phase_position_20_q[j] ? 41'(phase_sum_20_q) <<< (j + 2) : 41'sd0);
-    end
-  end
-
+  // STAGE 21: PHASE STEP SUMS
   logic signed [28:0] phase_sum_21_q;
-  logic signed [40:0] phase_low_q;     // 4 p sum u + sum k u, low bits of p
-  logic signed [40:0] phase_high_q;    // high bits of p
+  logic signed [29:0] phase_moment_21_q;
 
   always_ff @(posedge clk) begin
-    phase_sum_21_q <= phase_sum_20_q;
-    phase_low_q <= phase_low;
-    phase_high_q <= phase_high;
+    phase_sum_21_q <= 29'(phase_low_20_q) + 29'(phase_high_20_q);
+    phase_moment_21_q <= 30'(phase_odd_20_q) + (30'(phase_high_20_q) <<< 1);
   end
 
-  // STAGE 22: PHASE ACCUMULATORS
-  logic signed [37:0] sum_phase_q;
-  logic signed [47:0] sum_x_phase_q;
+  // STAGE 22: PHASE RUNNING SUM
+  logic signed [37:0] phase_total_q;
+  logic signed [29:0] phase_moment_22_q;
 
   always_ff @(posedge clk) begin
-    sum_phase_q <= (phase_sum_first ? 38'sd0 : sum_phase_q) + 38'(phase_sum_21_q);
-    sum_x_phase_q <= (phase_sum_first ? 48'sd0 : sum_x_phase_q) + 48'(phase_low_q) + 48'(phase_high_q);
+    phase_total_q <= (first[21] ? 38'sd0 : phase_total_q) + 38'(phase_sum_21_q);
+    phase_moment_22_q <= phase_moment_21_q;
   end
 
-  // STAGE 23: CAPTURE
+  // STAGE 23: PHASE MOMENT TERM
+  logic [47:0] phase_term_q;
+
   always_ff @(posedge clk) begin
-    if (phase_sum_last) begin
-      sum_phase <= sum_phase_q;
-      sum_x_phase <= sum_x_phase_q;
+    phase_term_q <= valid[22] ? 48'(phase_moment_22_q) - (48'(phase_total_q) << 2) : 48'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (last[22]) begin
+      sum_phase <= phase_total_q;
+    end
+  end
+
+  // STAGE 24: PHASE MOMENT ACCUMULATOR
+  logic [47:0] phase_moment_q;
+
+  always_ff @(posedge clk) begin
+    phase_moment_q <= (first[23] ? 48'd0 : phase_moment_q) + phase_term_q;
+  end
+
+  // STAGE 25: PHASE MOMENT CAPTURE
+  always_ff @(posedge clk) begin
+    if (last[24]) begin
+      sum_x_phase <= (48'(sum_phase) << 11) + phase_moment_q;
     end
   end
 
   // INTERFACE CHECK
-  // A pass covers positions 0 to 511, so the last step is position 511.
+  // The moments rely on a pass of positions 0 to 511, so the last step is
+  // position 511.
   always_ff @(posedge clk) begin
-    if (reset_n && level_valid && level_last) begin
+    if (reset_n && valid[14] && last[14]) begin
       assert (position == 9'd511)
         else $error("pma_fit: est_last on step %0d of a pass", position);
     end
