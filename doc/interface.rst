@@ -172,7 +172,7 @@ Context packet (type 1), one beat with ``ing_pos[8]`` = 0:
      - The modem is measured. With 0, its probes are dropped.
    * - slot
      - ``ing_data[4:1]``
-     - Measurement slot, 0 to ``NUM_SLOTS`` - 1 (8 slots).
+     - Measurement slot, 0 to ``NUM_SLOTS`` - 1 (6 slots).
    * - count
      - ``ing_data[9:5]``
      - Probes per measurement, 2 to 16.

@@ -56,9 +56,9 @@ turns the slices' mean estimates into group delay and tilt.
      - none
      - 6
 
-The estimates add up to 116,000 placed cells and, at 8 slots, 34 macros. They
-are confirmed by the first synthesis, and the README reports the measured counts
-against them. The partitions are instantiated without parameter overrides and
+The estimates add up to 116,000 placed cells and, at 8 slots, 34 macros. The
+first synthesis came out well above them (see Slots), and the README reports
+the measured counts against them. The partitions are instantiated without parameter overrides and
 are tested where they stand, by the top's testbench.
 
 Slots
@@ -72,6 +72,13 @@ per slice and one input of each bank mux, and it moves the size more than any
 other choice. After the first synthesis we set ``NUM_SLOTS`` to the value that
 brings the total nearest 116,000 cells. The macro count follows as
 4 x ``NUM_SLOTS`` + 2. Throughput does not depend on it.
+
+The first synthesis, at 8 slots, gave 30,460 cells per slice and 38,521 for
+the fit engine, and the top placed at 28,264, about 188,000 in all. At 6 slots a
+slice synthesizes to 29,398 cells, so a slot costs about 530 cells per slice
+and 2,100 in all, and every value from 6 to 12 leaves the total above 116,000.
+``NUM_SLOTS`` is therefore 6, with 26 macros, and six measurements can be open
+at once.
 
 Memories
 ~~~~~~~~
@@ -439,8 +446,8 @@ typical 0.7 V). For IR analysis each macro draws a fixed power:
      - Total
    * - ``fakeram_256x128``
      - 3 mW
-     - ``NUM_SLOTS`` per slice (8)
-     - 24 mW per slice, 96 mW in all
+     - ``NUM_SLOTS`` per slice (6)
+     - 18 mW per slice, 72 mW in all
    * - ``fakeram7_256x256``
      - 6 mW
      - 1

@@ -128,7 +128,7 @@ are ``counts`` (186 us simulated, about 2 s) and ``slots`` (99 us, about
      - none, it is the throughput and power run
    * - ``saturation``
      - ``rx_clk`` at 0.75 ns keeps the receive FIFO full. Thirty back-to-back
-       symbols, eight measurements, one of them 16 probes of full-scale
+       symbols, seven measurements, one of them 16 probes of full-scale
        samples at G = 32767. Prints ``FIGURE symbol_cycles``, the core cycles
        between the first beats of symbols 3 to 30 at the ports, rounded up, and
        fails above 520 or when ``ing_ready`` did not fall during each symbol.
@@ -225,7 +225,8 @@ ends. A probe into a slot whose pass is running is dropped, and one after the
 trailer starts a new measurement, so the stimulus must not depend on which.
 The model therefore keeps bounds, in core cycles, on when each beat reaches the
 parser and when each pass starts and ends (at least 642 beats, at most 642
-ready cycles or 512 steps plus the 600-cycle fit latency, passes one at a time).
+ready cycles or 512 steps plus a fit latency of up to 600 cycles, which covers
+the 400 that the interface allows, passes one at a time).
 When a probe or a context write falls where its outcome is open, the generator
 either waits for the trailer (``K``) or, in the workload run, sends a probe of
 a disabled modem in its place. A slot is reused either at once, where the drop

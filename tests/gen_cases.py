@@ -406,7 +406,7 @@ def run_workload(s):
     for modem, chan, slot, count, gain, prof, noise in modems:
         s.context(modem, 1, slot, count, gain, chan=chan)
         s.wait(30)
-    s.context(999, 0, 6, 2, 1000)
+    s.context(999, 0, 0, 2, 1000)
     s.wait(30)
     s.status()
     s.wait(30)
@@ -436,15 +436,16 @@ def run_saturation(s):
     """rx_clk faster than core_clk keeps the receive FIFO full. One modem
     measures 16 probes of full-scale samples meanwhile."""
     rng = random.Random(2)
+    others = s.model.num_slots - 1
     s.context(1, 1, 0, 16, 32767, chan=1)
-    for k in range(1, 8):
+    for k in range(1, others + 1):
         s.context(100 + k, 1, k, 2, 6000, chan=k)
     s.wait(20)
     for round_ in range(16):
         s.symbol(1, 1, mode=2, ai=-32768 if round_ % 3 else 32767, aq=32767 if round_ % 2 else -32768,
                  noise=0 if round_ % 4 else 5, seed=rng.randrange(1, 1 << 32))
         if round_ < 14:
-            k = 1 + round_ % 7
+            k = 1 + round_ % others
             s.symbol(k, 100 + k, prof=1, noise=150, seed=rng.randrange(1, 1 << 32))
     s.lines.append('F')
     s.status()
@@ -484,13 +485,12 @@ def run_counts(s):
     s.wait(10)
     s.status(clear=1)
     # every other count, and the gain at both ends of its range
-    s.sync_all()
-    plans = [(60 + count, count, 1500 + 700 * count, count % 6) for count in range(5, 13)]
-    run_plans(s, rng, plans, channel=12)
-    s.sync_all()
-    plans = [(60 + count, count, 1500 + 700 * count, count % 6) for count in range(13, 16)]
+    plans = [(60 + count, count, 1500 + 700 * count, count % 6) for count in range(5, 16)]
     plans += [(80, 2, 65535, None), (81, 3, 0, None)]
-    run_plans(s, rng, plans, channel=13)
+    n = s.model.num_slots
+    for group in range(0, len(plans), n):
+        s.sync_all()
+        run_plans(s, rng, plans[group:group + n], channel=12 + group // n)
     sixteen_everywhere(s, rng)
     s.status()
     common_tail(s)
@@ -572,8 +572,9 @@ def run_exclusion(s):
     s.symbol(11, 65, mode=1, ai=1500, aq=900, noise=0, expect='add')
     # a mask write just before the first probe applies to it, and one after
     # the measurement finished leaves it alone
+    s.sync_all()
     s.mask(11, 2, (1 << 256) - 1)
-    s.context(66, 1, 6, 2, 2000, chan=11)
+    s.context(66, 1, 0, 2, 2000, chan=11)
     s.symbol(11, 66, prof=2, noise=20, seed=19, expect='first')
     s.symbol(11, 66, prof=2, noise=20, seed=20, expect='add')
     s.mask(11, 3, (1 << 256) - 1)
@@ -655,7 +656,7 @@ def run_config(s):
     s.context(82, 1, 2, 2, 6000, chan=17)
     s.context(83, 1, 3, 2, 3000, chan=20)
     s.context(84, 1, 4, 2, 3000, chan=20)
-    s.context(85, 1, 6, 2, 3000, chan=21)
+    s.context(85, 1, 0, 2, 3000, chan=21)
     s.symbol(16, 81, prof=1, noise=100, seed=41, expect='first')
     s.symbol(17, 82, prof=1, noise=100, seed=42, expect='first')
     s.symbol(20, 83, prof=0, noise=100, seed=43, expect='first')
@@ -679,10 +680,10 @@ def run_config(s):
     # a write to a draining modem completes its pass, and one that ends its
     # new measurement leaves the draining one alone
     s.sync_header(5)
-    s.context(82, 1, 0, 2, 5000, chan=17)
+    s.context(82, 1, 4, 2, 5000, chan=17)
     s.context(83, 1, 3, 2, 3000, chan=20)
     s.symbol(17, 82, prof=1, noise=100, seed=59, expect='first')
-    s.context(82, 1, 0, 2, 5000, chan=17)
+    s.context(82, 1, 4, 2, 5000, chan=17)
     s.ready(2)
     s.sync_all()
     # a write that disables a measuring modem ends it, and its probes drop
@@ -691,9 +692,9 @@ def run_config(s):
     s.context(87, 0, 0, 2, 3000, chan=23)
     s.symbol(23, 87, prof=0, noise=100, seed=58, expect='drop')
     # write then probe at once, the new entry applies
-    s.context(86, 1, 7, 2, 4000, chan=22)
+    s.context(86, 1, 5, 2, 4000, chan=22)
     s.symbol(22, 86, prof=5, noise=60, seed=54, expect='first')
-    s.context(86, 1, 7, 2, 4100, chan=22)
+    s.context(86, 1, 5, 2, 4100, chan=22)
     s.symbol(22, 86, prof=5, noise=60, seed=55, expect='first')
     s.symbol(22, 86, prof=5, noise=60, seed=56, expect='add')
     s.ready(1)
@@ -822,7 +823,7 @@ def run_backpressure(s):
     """Random and long result back-pressure, with a burst of eight
     configuration packets while a result packet is held."""
     s.ready(2)
-    modems = [(40 + k, 9 if k < 3 else 10, k) for k in range(6)]
+    modems = [(40 + k, 9 if k < 3 else 10, k) for k in range(4)]
     for modem, chan, slot in modems:
         s.context(modem, 1, slot, 2, 3000 if chan == 9 else 6000, chan=chan)
     for probe in range(2):
@@ -832,13 +833,13 @@ def run_backpressure(s):
             s.symbol(chan, modem, prof=0 if chan == 9 else 1, noise=100, seed=100 + 10 * probe + slot,
                      expect='first' if probe == 0 else 'add')
     s.sync_header(1)
-    s.context(46, 1, 6, 2, 4000, chan=11)
-    s.context(47, 1, 7, 3, 4000, chan=11)
+    s.context(46, 1, 4, 2, 4000, chan=11)
+    s.context(47, 1, 5, 3, 4000, chan=11)
     s.mask(11, 5, 0xFFFF0000FFFF << 60)
     s.status()
     s.context(42, 1, 2, 2, 3000, chan=9)
     s.context(41, 1, 1, 2, 3000, chan=9)
-    s.context(46, 1, 6, 2, 4100, chan=11)
+    s.context(46, 1, 4, 2, 4100, chan=11)
     s.status()
     s.symbol(11, 46, prof=5, noise=80, seed=131, expect='first')
     s.symbol(11, 47, prof=5, noise=80, seed=132, expect='first')
@@ -890,7 +891,7 @@ def response_bursts(s):
     # responses do not depend on the measurements
     held_burst(s, [
         lambda: s.status(),
-        lambda: s.context(46, 1, 6, 2, 4200, chan=11),
+        lambda: s.context(46, 1, 3, 2, 4200, chan=11),
         lambda: s.status(),
         lambda: s.mask(11, 4, 0xF0F0 << 80),
         lambda: s.status(),

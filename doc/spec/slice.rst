@@ -73,7 +73,7 @@ cycle. Both never select the same slot in one cycle, and an assertion checks
 it. The write data bus is shared by all macros and comes from a register.
 
 The macro output is valid only in the cycle after a read. Each reader
-therefore has its own bank mux, an AND-OR of the eight read buses with a
+therefore has its own bank mux, an AND-OR of the six read buses with a
 registered one-hot select, and a capture register right behind it. The capture
 register is clocked through its own clock gate, opened only in the cycle after
 a read, so the path from the macro through the mux ends on the register's data

@@ -2,7 +2,7 @@
 package pma_pkg;
 
   // SIZING
-  localparam int NUM_SLOTS = 8;
+  localparam int NUM_SLOTS = 6;
   localparam int SLOT_W = 4;
 
   // INGRESS
