@@ -83,9 +83,10 @@ set first_stages [get_cells $fifo.g_pointer_sync*u_rd_sync*stage1_q*]
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to $first_stages
 set_false_path -hold -from [get_clocks core_clk] -to $first_stages
 
-# FIFO words. The core side reads an entry only after its synchronized write pointer has been copied,
-# at least three core edges after the write, so one core period leaves two periods to spare.
-set words [get_cells $fifo.g_entry*word_q*]
+# FIFO words, which synthesis names after the entry array. The core side reads an entry only after
+# its synchronized write pointer has been copied, at least three core edges after the write, so one
+# core period leaves two periods to spare.
+set words [get_cells $fifo.entry*]
 set_max_delay -ignore_clock_latency $core_period -from $words -to [get_clocks core_clk]
 set_false_path -hold -from $words -to [get_clocks core_clk]
 

@@ -173,3 +173,14 @@ test-ci-checks: pma_slice-global-place
 	@grep -q "not found" $(FLOW_BUILD)/flow/test_ci_checks.log && grep -q "unconstrained endpoint" $(FLOW_BUILD)/flow/test_ci_checks.log || \
 	  { echo "test-ci-checks: a fault was not reported"; cat $(FLOW_BUILD)/flow/test_ci_checks.log; exit 1; }
 	@echo "test-ci-checks: bad constraints fail as expected"
+
+# CI: the top's netlist alone, with the partitions as black boxes, for sign-off's early checks.
+# Unlike pma_top-synth it does not wait for the partitions' views, which only later stages read.
+.PHONY: pma_top-netlist
+pma_top-netlist:
+	@mkdir -p $(FLOW_BUILD)/pma_top/objects
+	{ echo "# Written by flow/flow.mk from $(call flow_sdc,pma_top), scan_en and test_mode left free"; \
+	  sed -E '/^\s*set_case_analysis\s.*\b(scan_en|test_mode)\b/d' $(call flow_sdc,pma_top); } \
+	  > $(FLOW_BUILD)/pma_top/objects/pma_top_flow.sdc
+	$(call orfs,pma_top) do-yosys-canonicalize do-yosys
+	@test -s $(FLOW_BUILD)/pma_top/results/1_2_yosys.v

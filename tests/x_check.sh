@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 # another copy of the RTL and another scratch folder can be given
 RTL=${RTL:-rtl}
 OUT=${OUT:-build/x_check}
-KIT=$FLOW_HOME/platforms/asap7/verilog
+KIT=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog
 mkdir -p "$OUT"
 rm -f "$OUT/x_check.log"
 
