@@ -56,6 +56,14 @@ endef
 
 flow_stamp = $(FLOW_BUILD)/$(1)/stamps/$(2)
 
+# $(1) level, $(2) database stem
+flow_check_floorplan = $(call orfs,$(1)) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-MACRO_ROWS_HALO_X \
+	  print-MACRO_ROWS_HALO_Y print-PMA_SCAN_DOMAINS | sed 's/^\([A-Z_0-9]*\): \(.*\)/export \1="\2"/' \
+	  > $(FLOW_BUILD)/$(1)/objects/settings.sh && . $(FLOW_BUILD)/$(1)/objects/settings.sh && \
+	  CHECK_LEVEL=$(1) CHECK_DB=$(FLOW_BUILD)/$(1)/results/$(2).odb \
+	  CHECK_RTLIL=$(FLOW_BUILD)/$(1)/results/1_1_yosys_canonicalize.rtlil \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
 # $(1) level, $(2) levels whose views it reads
 define flow_level
 $(call flow_stage,$(1),synth,$(2:%=%-abstract),$(foreach view,$(2),$(call flow_stamp,$(view),abstract)),1_synth.odb)
@@ -121,15 +129,13 @@ $(1)-ci-checks: $(1)-global-place
 	@$$(call orfs_run,$(1),ci_checks) > /dev/null
 	@flow/common/ci_checks.sh $(FLOW_BUILD)/$(1)/logs/ci_checks.log
 
-# The plan's floorplan and scan targets on the placed database.
-.PHONY: $(1)-check-floorplan
+# The plan's floorplan and scan targets on the placed database, or in CI on the globally placed
+# one (chains are stitched and cells spread by then, so the checks read the same).
+.PHONY: $(1)-check-floorplan $(1)-check-floorplan-gp
 $(1)-check-floorplan: $(1)-place
-	@$$(call orfs,$(1)) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-MACRO_ROWS_HALO_X \
-	  print-MACRO_ROWS_HALO_Y print-PMA_SCAN_DOMAINS | sed 's/^\([A-Z_0-9]*\): \(.*\)/export \1="\2"/' \
-	  > $(FLOW_BUILD)/$(1)/objects/settings.sh
-	@. $(FLOW_BUILD)/$(1)/objects/settings.sh && CHECK_LEVEL=$(1) CHECK_DB=$(FLOW_BUILD)/$(1)/results/3_place.odb \
-	  CHECK_RTLIL=$(FLOW_BUILD)/$(1)/results/1_1_yosys_canonicalize.rtlil \
-	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	@$$(call flow_check_floorplan,$(1),3_place)
+$(1)-check-floorplan-gp: $(1)-global-place
+	@$$(call flow_check_floorplan,$(1),3_3_place_gp)
 endef
 
 $(eval $(call flow_level,pma_slice,))
@@ -149,6 +155,7 @@ ci-place: pma_slice-ci-checks
 # The floorplan check must fail on a known bad slice: one macro turned, one input on the wrong edge.
 .PHONY: test-check-floorplan
 test-check-floorplan:
+	@mkdir -p $(FLOW_BUILD)/flow
 	@case=tests/cases/floorplan_bad_slice; \
 	platform=$(FLOW_HOME)/platforms/asap7/lef; \
 	if CHECK_LEVEL=pma_slice CHECK_DEF=$$case/pma_slice.def \
@@ -166,6 +173,7 @@ test-check-floorplan:
 # The CI checks must fail on constraints that name a missing port and leave outputs unconstrained.
 .PHONY: test-ci-checks
 test-ci-checks: pma_slice-global-place
+	@mkdir -p $(FLOW_BUILD)/flow
 	@$(call orfs_run,pma_slice,ci_checks) RUN_LOG_NAME_STEM=ci_checks_bad \
 	  PMA_COMMITTED_SDC=$(CURDIR)/tests/cases/ci_checks_bad/pma_slice_func.sdc > /dev/null
 	@if flow/common/ci_checks.sh $(FLOW_BUILD)/pma_slice/logs/ci_checks_bad.log > $(FLOW_BUILD)/flow/test_ci_checks.log; then \

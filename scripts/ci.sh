@@ -14,7 +14,7 @@ run_lane() {
   while read -r name step_lane command; do
     [[ -z $name || $name == \#* || $step_lane != "$lane" ]] && continue
     start=$SECONDS
-    if bash -c "$command" >"$log_dir/$name.log" 2>&1; then
+    if bash -c "$command" </dev/null >"$log_dir/$name.log" 2>&1; then
       echo "PASS $name $((SECONDS - start))" >>"$log_dir/results.$lane"
     else
       echo "FAIL $name $((SECONDS - start))" >>"$log_dir/results.$lane"
