@@ -1,0 +1,16 @@
+run,commit,level,stage,period_ps,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,record
+slice first placement,8891b23,pma_slice,3_place,980,-223.8,-12707.1,-10.9,not routed,not routed,,,Slice: first placement of the RTL
+slice placement with setup repair on the derived outline,8891b23,pma_slice,3_place,980,0.2,0,-9.0,0 at global route,not routed,31543,,Slice: first placement of the RTL
+same run at 941 ps,8891b23,pma_slice,3_place,941,-38.8,,-9.0,0 at global route,not routed,31543,,Slice: first placement of the RTL
+fit first placement,8891b23,pma_fit,3_place,980,-223.7,-21479,-9.7,not routed,not routed,41381,5535,Fit engine: first placement of the RTL
+fit after pipelining,6387d8d,pma_fit,3_place,980,-1.3,-1.5,-8.6,not routed,not routed,36948,5177,Fit engine: pipelining of the sums and the solver
+same run at 941 ps,6387d8d,pma_fit,3_place,941,-40.3,-9331.0,-8.6,not routed,not routed,36948,5177,Fit engine: pipelining of the sums and the solver
+slice at six slots on a first estimate of the outline,4df4f43,pma_slice,3_place,980,-66.2,-3193.3,-10.7,not routed,not routed,,,Slice: six slots and the power sum
+same run at 941 ps,4df4f43,pma_slice,3_place,941,-105.2,-12135.7,-10.7,not routed,not routed,,,Slice: six slots and the power sum
+slice carry select with a three-operand upper sum (working tree on 4df4f43),4df4f43,pma_slice,3_place,980,-86.8,-7206.3,-10.1,not routed,not routed,33014,4338,Slice: six slots and the power sum
+slice power sum by carry select on the first outline,4a4aa86,pma_slice,3_place,980,-21.1,-106.7,-10.5,not routed,not routed,32666,4318,Slice: six slots and the power sum
+same run at 941 ps,4a4aa86,pma_slice,3_place,941,-60.1,-4560.1,-10.5,not routed,not routed,32666,4318,Slice: six slots and the power sum
+slice on the derived six-macro outline,4a4aa86,pma_slice,3_place,980,-9.0,-16.8,-10.7,not routed,not routed,32700,4322,Slice: six slots and the power sum
+same run at 941 ps,4a4aa86,pma_slice,3_place,941,-48.0,-4489.6,-10.7,not routed,not routed,32700,4322,Slice: six slots and the power sum
+top on placed partition views,4a4aa86,pma_top,3_place,980,0.0,0.0,-9.2,not routed,not routed,27499,5701,Top: placement with the six-slot partitions
+same run at 941 ps,4a4aa86,pma_top,3_place,941,-2.4,-18.1,-9.2,not routed,not routed,27499,5701,Top: placement with the six-slot partitions
