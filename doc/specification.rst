@@ -293,7 +293,13 @@ the probe framing fixes.
 
 Three cycles are spare for placement. From cycle 2 on, the slot select travels
 with beat 0 through the same registers, so only cycles 0 to 2 open the bubble
-between symbols. The testbench sees the bubble through ``symbol_cycles``.
+between symbols. The testbench sees the bubble through ``symbol_cycles``, and a
+monitor bound into the top counts every symbol against the bound of 8.
+
+Note that the spare cycles hold only for repeaters that delay the result
+steps as well. The controller may start a result pass 8 cycles after a
+symbol's last beat, so three repeater cycles on the beat path alone would let
+a pass reach a slot macro that is still being written.
 
 Derived sizes and margins
 -------------------------
@@ -635,7 +641,8 @@ at FF with minimum RC as well. The measured figures are in the README.
      - testbench figure ``symbol_cycles``, goal in the top's sign-off
    * - Context switch
      - at most 8 core cycles
-     - testbench, through ``symbol_cycles`` (the bubble)
+     - the context-switch monitor in every testbench run (5 cycles), and
+       ``symbol_cycles`` for the bubble
    * - Ingress at nominal clocks
      - ``ing_ready`` high after initialization
      - testbench, workload run

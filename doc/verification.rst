@@ -102,15 +102,147 @@ first ``rx_clk`` cycle and inverts ``res_tready`` for the first ``core_clk``
 cycle. The beat is held until ``ing_ready`` rises and must then be processed
 normally.
 
+Context switch
+~~~~~~~~~~~~~~
+
+The specification bounds the context switch at 8 core cycles, from the pop of
+a symbol's first beat to its slot select at all four slices (section "Context
+switch"). The RTL takes 5. The lookup joins beat 0 two cycles after the pop,
+and from then on the slot select travels with beat 0 through the same
+registers. Two assertions in the RTL hold that schedule in every run:
+
+- ``pma_parser`` checks that the header reaches the controller exactly two
+  cycles after the pop of beat 0 ("hdr_valid not two cycles after the pop of
+  beat 0").
+- ``pma_slice_accum`` checks that the odd beat of every pair carries the slot,
+  first flag and power shift of its even beat ("odd beat of another probe").
+
+Neither counts cycles. ``tests/context_switch.sh`` does, with a monitor
+(``pma_switch_monitor`` in ``tests/context_switch_monitor.sv``) that a
+``bind`` places inside ``pma_top``. The script builds the top testbench and
+the monitor with Verilator and runs all ten runs of ``designs/pma_top.json``
+at the core period of the design file. The monitor stays out of the sign-off
+bench, because that bench may use only the top's ports so that it also runs
+on the netlists. We count as the specification's budget table does. For every
+probe symbol the monitor:
+
+- takes the core cycle in which beat 0 leaves the receive FIFO (``pop`` in
+  ``pma_front`` with a probe at position 0 at the head) as cycle 0;
+- pairs it in order with the slot decision at the inputs of the dispatch unit,
+  and counts a symbol that is not accepted as dropped;
+- waits at the input ports of ``u_slice0`` to ``u_slice3`` for beat 0
+  (``in_valid`` with ``in_pos`` 0), and then for the decided ``in_slot``,
+  ``in_first`` and ``in_shift``, which may come with the beat or later;
+- takes the latest of these cycles over the four slices as the symbol's
+  context switch.
+
+The run stops with ``$error`` and a message that begins with "context switch"
+when a symbol has no decision, or has not reached all four slices, 9 cycles
+after its pop. It stops the same way on a first beat at the dispatch unit or
+at a slice that no popped symbol accounts for, except in the 10 cycles after a
+core reset ends, when beats popped before the reset may still drain. At the
+end of a run the monitor prints the largest value once and fails if symbols
+were popped but none was measured. The script fails a run that is not a clean
+``BENCH PASS``, prints no summary, or measures no symbol although its stimulus
+holds probe symbols, and ends with ``CONTEXT SWITCH PASS`` or
+``CONTEXT SWITCH FAIL``. It takes about 15 s, 10 s of it the build. On the
+current RTL every run measures 5 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Run
+     - Symbols popped
+     - Dropped
+     - Largest, cycles
+   * - ``workload``
+     - 40
+     - 4
+     - 5
+   * - ``saturation``
+     - 36
+     - 2
+     - 5
+   * - ``core_reset``
+     - 19
+     - 3
+     - 5
+   * - ``rx_reset``
+     - 15
+     - 2
+     - 5
+   * - ``backpressure``
+     - 39
+     - 4
+     - 5
+   * - ``slots``
+     - 81
+     - 8
+     - 5
+   * - ``counts``
+     - 240
+     - 3
+     - 5
+   * - ``exclusion``
+     - 20
+     - 2
+     - 5
+   * - ``framing``
+     - 839
+     - 303
+     - 5
+   * - ``config``
+     - 25
+     - 3
+     - 5
+
+Every symbol popped is one that starts at position 0 in the stimulus.
+
+``tests/context_switch_bad.sh`` makes two copies of the RTL under
+``build/context_switch_bad`` and runs ``workload`` on each through
+``tests/context_switch.sh``:
+
+- ``late`` adds four registers between the decision stage and the outputs of
+  the dispatch unit, on ``in_valid``, the samples, the flags, ``in_pos`` and
+  ``in_slot`` together, as a longer repeater chain would. The slot select then
+  reaches the slices in cycle 9, and the run must stop on "context switch"
+  before any other error.
+- ``slot`` adds one register on ``in_slot`` alone. The slot select reaches the
+  slices in cycle 6, within the bound, and the monitor measures 6. Beat 0 then
+  carries the slot of the symbol before, and the run must stop on "odd beat
+  of another probe".
+
+The script exits with 0 when both copies stop as required, with 1 when a copy
+passes or fails first in another way, and with 2 when an edit did not apply.
+It takes about 25 s and prints::
+
+  [2787000000] %Error: context_switch_monitor.sv:137: Assertion failed in pma_tb.dut.u_switch_monitor.unnamedblk2: context switch of symbol 1 took 9 cycles, bound 8
+  context_switch_bad: the late copy fails on 'context switch' as expected
+  [3414000000] %Error: pma_slice_accum.sv:339: Assertion failed in pma_tb.dut.u_slice1.u_accum: odd beat of another probe
+  context_switch_bad: the slot copy fails on 'odd beat of another probe' as expected
+
+With one or two registers in the ``late`` place instead of four, every run
+passes and measures 6 or 7 cycles. Three registers put the slot select at the
+slices in cycle 8, which the monitor accepts, but every run then stops on the
+slice's check that accumulation and a result pass never share a slot macro
+("accumulation and result pass on one slot macro"). Let go on past those
+errors, ``workload`` measures 8 cycles and raises no "context switch" error.
+The controller may issue a pass's first step 8 cycles after a symbol ends
+(``STEP_HOLDOFF``), and the result steps were not delayed with the beats. The
+three spare cycles of the budget therefore cannot all go to the beat path
+alone. The specification must settle whether the result steps get the same
+registers or the holdoff grows. The RTL is unchanged.
+
 Runs
 ----
 
 ``designs/pma_top.json`` lists ten runs. Each one runs the core clock at the
 ``+period_ns`` that sign-off adds (0.98 ns from the design file), and all but
-``saturation`` run ``rx_clk`` at 1.220703125 ns. All ten take 5 to 8 s of
+``saturation`` run ``rx_clk`` at 1.220703125 ns. All ten take 4 to 6 s of
 Verilator time together on this machine, against a budget of 40 s. The longest
-are ``counts`` (186 us simulated, about 2 s) and ``slots`` (99 us, about
-1.2 s).
+are ``counts`` (165 us simulated, 1.5 to 2 s) and ``slots`` (77 us, about
+1 s).
 
 .. list-table::
    :header-rows: 1
@@ -128,10 +260,11 @@ are ``counts`` (186 us simulated, about 2 s) and ``slots`` (99 us, about
      - none, it is the throughput and power run
    * - ``saturation``
      - ``rx_clk`` at 0.75 ns keeps the receive FIFO full. Thirty back-to-back
-       symbols, seven measurements, one of them 16 probes of full-scale
-       samples at G = 32767. Prints ``FIGURE symbol_cycles``, the core cycles
-       between the first beats of symbols 3 to 30 at the ports, rounded up, and
-       fails above 520 or when ``ing_ready`` did not fall during each symbol.
+       symbols, six measurements, one of them 16 probes of full-scale
+       samples at G = 32767 and five of two probes. Prints
+       ``FIGURE symbol_cycles``, the core cycles between the first beats of
+       symbols 3 to 30 at the ports, rounded up, and fails above 520 or when
+       ``ing_ready`` did not fall during each symbol.
      - 2
    * - ``core_reset``
      - Core reset alone with 0 entries in the receive FIFO (a symbol open and a
@@ -339,11 +472,33 @@ against the RTL:
   the sums and the unwrap offset are restarted by the next pass's first step
   and taken only at its last, and the solver and the fit outputs change only
   on a solve. Nothing that an output reads changes.
+- The reset value of ``high_active_q`` in ``pma_fit_solver`` stuck at 1. The
+  high half of the accumulator then takes the adder's sum during reset and in
+  the first cycle after it. Every solve starts with ``load_first_q``, which
+  clears the whole accumulator before anything reads it and takes priority
+  over the high half's load. A solve cannot start in that first cycle, because
+  it follows a pass of 512 steps, and the fit outputs have their own reset.
 
 ``res_last`` of slice 0 stuck at 1 is not one of them. The formatter would
 take its saturated flag on every step, and the next pass issues its first
 steps while the trailer before it waits for the fit, so that trailer would
 carry the next pass's flag. The finish-order rounds of ``slots`` catch it.
+
+``!rsp_valid_q`` inverted in ``respond`` of ``pma_config`` is not equivalent,
+but no run written from the interface can catch it. A response is then formed
+only while the response queue has room or the response register is full. The
+register is loaded only while the queue has room and empties in the next
+cycle, so the case in which it would overwrite a waiting response never
+arises. Behind a full queue the response waits in the configuration unit
+instead of in the register, with the status and slot that the unit keeps, and
+the parser stops one packet earlier. At the ports this shows only when more
+than 8 configuration packets are outstanding. ``ing_ready`` then falls one
+packet sooner (the stall calibration of the reset runs takes 27 beats rather
+than 28), and the waiting response enters the queue one cycle later, behind
+seven others. The interface lets ``ing_ready`` fall at any ``rx_clk`` edge and
+does not state how many packets the core side takes beyond the 8 outstanding,
+so the runs measure that number rather than check it. We checked this mutant
+by reading the RTL, and every run passes with it.
 
 What is not covered
 -------------------
@@ -353,8 +508,9 @@ What is not covered
   the carry out of its low byte only.
 - The B0 period of 941 ps. Every run uses the period that sign-off passes.
 - Scan. ``scan_en`` and ``test_mode`` are held at 0.
-- The context-switch bound of 8 cycles is seen only through
-  ``symbol_cycles``. The RTL carries assertions for it.
+- The context-switch bound in sign-off. The monitor runs only in
+  ``tests/context_switch.sh`` on the RTL, so the gate-level runs and the
+  mutant runs of the bench do not measure it.
 - Cases that the interface leaves open, which the stimulus avoids: a context
   write with both a bad count and a bad slot, a mask packet whose two beats
   differ in channel, tag or word, and a context or status beat with
@@ -364,36 +520,35 @@ What is not covered
 - The accuracy of the arithmetic against floating point, which the
   arithmetic models check in their own self-tests.
 
-Open mismatch
--------------
+Responses behind a full queue
+-----------------------------
 
-``backpressure`` fails on the current RTL. A context or mask write whose
-response is formed while the response queue and the response register are
-both full gets the wrong status and slot. The writes themselves take effect.
+No mismatch is open. ``backpressure`` passes on the current RTL, with these
+three responses formed while the response queue is full:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 46 27 27
 
    * - Packet
-     - Expected
-     - Got
+     - Queue and register
+     - Response
+   * - First burst, ninth: context write to modem 41, which ends finished
+       slot 1
+     - queue full, register empty
+     - ``ABORTED``, slot 1
    * - Second burst, tenth: context write to modem 42, which ends slot 2
+     - both full
      - ``ABORTED``, slot 2
-     - ``BAD_SLOT``, slot 0
    * - Third burst, tenth: mask write on channel 10, which ends slot 3
+     - both full
      - ``ABORTED``, slot 3
-     - ``OK``, slot 0
 
-"Probe analyzer interface" requires the analyzer to hold ``ing_ready`` low
-rather than drop a response (section "Configuration packets"), every response
-to give the status of its own packet (section "Responses"), and a full queue
-only to stop the parser (section "Requests that meet"). In ``pma_config`` a
-response that cannot be registered in the cycle of ``cfg_done_valid`` is sent
-later with the status and slot registers, which hold what the idle and scale
-states left there, and the controller's status is not kept. The same happens
-to any later context or mask write that meets full queues again under random
-``res_tready``.
+When a response cannot be registered in the cycle of ``cfg_done_valid``, the
+configuration unit keeps the controller's status and slot and sends them with
+the later response. Before it did, the second and third came back as
+``BAD_SLOT`` and ``OK`` with slot 0, the values left by the idle and scale
+states.
 
 Readings of the interface
 -------------------------
