@@ -19,5 +19,7 @@ docs:
 	python3 -m docutils --halt=warning doc/specification.rst build/doc/specification.html
 	python3 -m docutils --halt=warning doc/interface.rst build/doc/interface.html
 	python3 -m docutils --halt=warning doc/design_review.rst build/doc/design_review.html
+	python3 -m docutils --halt=warning doc/verification.rst build/doc/verification.html
 
 include scripts/scan/scan.mk
+include scripts/signoff/checks.mk
