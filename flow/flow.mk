@@ -38,7 +38,18 @@ flow_files_floorplan = flow/$(1)/floorplan.mk $(wildcard flow/$(1)/*.tcl) flow/c
   flow/common/scan_util.tcl flow/common/scan_swap.tcl flow/common/tapcell.tcl flow/common/rc.tcl
 flow_files_global_place = flow/common/scan_util.tcl flow/common/scan_stitch.tcl flow/common/rc.tcl
 flow_files_place = flow/common/place_repair.tcl flow/common/timing_report.tcl
+flow_files_cts = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/rc.tcl flow/common/timing_report.tcl
+flow_files_route = flow/common/rc.tcl flow/common/timing_report.tcl
+flow_files_final = flow/common/timing_report.tcl
 flow_files_abstract = flow/common/abstract.tcl
+
+# $(1) level, $(2) stem: setup and hold at the A0 and B0 periods, each in a session of its own
+flow_report = $(call orfs_run,$(1),timing_report) RUN_LOG_NAME_STEM=timing_$(2)_a0 \
+    PMA_REPORT_SOURCE=$(2) PMA_REPORT_LABEL=a0 > /dev/null && \
+  $(call orfs_run,$(1),timing_report) RUN_LOG_NAME_STEM=timing_$(2)_b0 \
+    PMA_REPORT_SOURCE=$(2) PMA_REPORT_LABEL=b0 PMA_REPORT_PERIOD=$(FLOW_B0_PERIOD) > /dev/null && \
+  grep -h "^\(CELLS\|TIMING\) [ab]0" $(FLOW_BUILD)/$(1)/logs/timing_$(2)_a0.log $(FLOW_BUILD)/$(1)/logs/timing_$(2)_b0.log && \
+  test $$(cat $(FLOW_BUILD)/$(1)/logs/timing_$(2)_[ab]0.log | grep -c "^TIMING DONE") -eq 2
 
 # $(1) level, $(2) stage, $(3) targets before it, $(4) their stamps, $(5) result that must exist
 define flow_stage
@@ -70,7 +81,10 @@ $(call flow_stage,$(1),synth,$(2:%=%-abstract),$(foreach view,$(2),$(call flow_s
 $(call flow_stage,$(1),floorplan,$(1)-synth,$(call flow_stamp,$(1),synth),2_floorplan.odb)
 $(call flow_stage,$(1),global-place,$(1)-floorplan,$(call flow_stamp,$(1),floorplan),3_3_place_gp.odb)
 $(call flow_stage,$(1),place,$(1)-global-place,$(call flow_stamp,$(1),global-place),3_place.odb)
-$(call flow_stage,$(1),abstract,$(1)-place,$(call flow_stamp,$(1),place),$(1)_fast.lib)
+$(call flow_stage,$(1),cts,$(1)-place,$(call flow_stamp,$(1),place),4_cts.odb)
+$(call flow_stage,$(1),route,$(1)-cts,$(call flow_stamp,$(1),cts),5_route.odb)
+$(call flow_stage,$(1),final,$(1)-route,$(call flow_stamp,$(1),route),6_final.gds)
+$(call flow_stage,$(1),abstract,$(1)-final,$(call flow_stamp,$(1),final),$(1)_fast.lib)
 
 flow-run-$(1)-synth:
 	$$(call orfs,$(1)) clean_synth
@@ -91,14 +105,39 @@ flow-run-$(1)-global-place:
 
 flow-run-$(1)-place:
 	$$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$$(call orfs_run,$(1),timing_report) PMA_REPORT_SOURCE=3_place PMA_B0_PERIOD=$(FLOW_B0_PERIOD) > /dev/null
-	@grep "^TIMING [ab]0" $(FLOW_BUILD)/$(1)/logs/timing_report.log
+	@$$(call flow_report,$(1),3_place)
 
-# Partition views for the top, one corner per session.
+flow-run-$(1)-cts:
+	$$(call orfs,$(1)) clean_cts
+	$$(call orfs,$(1)) do-4_1_cts do-4_cts
+	@$$(call flow_report,$(1),4_cts)
+
+# Global route stops the stage when any layer overflows, before detailed route starts.
+flow-run-$(1)-route:
+	$$(call orfs,$(1)) clean_route
+	$$(call orfs,$(1)) do-5_1_grt
+	@awk '/Final congestion report/ { total = "" } /^Total .*\// { total = $$$$NF } \
+	  END { print "ROUTE overflow " (total == "" ? "unknown" : total); exit total != "0" }' \
+	  $(FLOW_BUILD)/$(1)/logs/5_1_grt.log
+	@$$(call flow_report,$(1),5_1_grt)
+	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@grep -h "Number of violations" $(FLOW_BUILD)/$(1)/logs/5_2_route.log | tail -1 | sed 's/.*= *\([0-9]*\).*/ROUTE drc \1/'
+
+# Fill, the final database with its SPEF, the GDS, and the final timing with the SPEF on each corner.
+flow-run-$(1)-final:
+	$$(call orfs,$(1)) clean_finish
+	$$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$$(call orfs,$(1)) do-gds
+	@test -s $(FLOW_BUILD)/$(1)/results/6_final.spef -a -s $(FLOW_BUILD)/$(1)/results/6_final.gds
+	@$$(call flow_report,$(1),6_final)
+
+# Partition views for the top from the routed database and its SPEF, one corner per session.
 flow-run-$(1)-abstract:
-	$$(call orfs_run,$(1),abstract) CORNERS=slow PMA_ABSTRACT_CORNER=slow PMA_ABSTRACT_SOURCE=3_place > /dev/null
-	$$(call orfs_run,$(1),abstract) CORNERS=fast PMA_ABSTRACT_CORNER=fast PMA_ABSTRACT_SOURCE=3_place > /dev/null
-	@test -s $(FLOW_BUILD)/$(1)/results/$(1)_slow.lib -a -s $(FLOW_BUILD)/$(1)/results/$(1).lef
+	$$(call orfs_run,$(1),abstract) CORNERS=slow PMA_ABSTRACT_CORNER=slow PMA_ABSTRACT_SOURCE=6_final > /dev/null
+	$$(call orfs_run,$(1),abstract) CORNERS=typical PMA_ABSTRACT_CORNER=typical PMA_ABSTRACT_SOURCE=6_final > /dev/null
+	$$(call orfs_run,$(1),abstract) CORNERS=fast PMA_ABSTRACT_CORNER=fast PMA_ABSTRACT_SOURCE=6_final > /dev/null
+	@test -s $(FLOW_BUILD)/$(1)/results/$(1)_slow.lib -a -s $(FLOW_BUILD)/$(1)/results/$(1)_typical.lib \
+	  -a -s $(FLOW_BUILD)/$(1)/results/$(1)_fast.lib -a -s $(FLOW_BUILD)/$(1)/results/$(1).lef
 
 # The outline that the placed cell area asks for at the plan's utilization.
 .PHONY: $(1)-outline
@@ -142,10 +181,13 @@ $(eval $(call flow_level,pma_slice,))
 $(eval $(call flow_level,pma_fit,))
 $(eval $(call flow_level,pma_top,pma_slice pma_fit))
 
-.PHONY: synth floorplan place check-floorplan
+.PHONY: synth floorplan place cts route final check-floorplan
 synth: $(addsuffix -synth,$(FLOW_LEVELS))
 floorplan: $(addsuffix -floorplan,$(FLOW_LEVELS))
 place: $(addsuffix -place,$(FLOW_LEVELS))
+cts: $(addsuffix -cts,$(FLOW_LEVELS))
+route: $(addsuffix -route,$(FLOW_LEVELS))
+final: $(addsuffix -final,$(FLOW_LEVELS))
 check-floorplan: $(addsuffix -check-floorplan,$(FLOW_LEVELS))
 
 # CI: the main partition through global placement, with its checks
@@ -192,3 +234,16 @@ pma_top-netlist:
 	  > $(FLOW_BUILD)/pma_top/objects/pma_top_flow.sdc
 	$(call orfs,pma_top) do-yosys-canonicalize do-yosys
 	@test -s $(FLOW_BUILD)/pma_top/results/1_2_yosys.v
+
+# SIGN-OFF
+# Every level to GDS, then the sign-off command on each, partitions first, because the top's check
+# of its levels reads their runs under build/signoff, and then the project's own checks. A failing
+# level does not stop the others.
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	for level in $(FLOW_LEVELS); do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status

@@ -63,3 +63,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the chains exist only in the layout"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partitions share one test port list; inside the fit engine the only reset is synchronous and the clock gate takes scan_en, so test_mode has no load"
+
+[[allow]]
+what = "constant_output"
+names = ["fit_status[1]"]
+reason = "the interface gives the fit status two bits, and the fit engine produces only codes 0 (fitted) and 1 (fewer than two included subcarriers)"

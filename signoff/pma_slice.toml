@@ -73,3 +73,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the chains exist only in the layout"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partitions share one test port list; inside the slice the only reset is synchronous and the clock gates take scan_en, so test_mode has no load"

@@ -5,8 +5,8 @@ design = "designs/pma_top.json"
 patience = 3
 
 [vars]
-slice_views = "build/pma_slice/views"
-fit_views = "build/pma_fit/views"
+slice_views = "build/pma_slice/results"
+fit_views = "build/pma_fit/results"
 
 [files]
 synth = "build/pma_top/results/1_2_yosys.v"

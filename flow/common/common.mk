@@ -29,11 +29,13 @@ export ABC_AREA ?= 0
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PMA_MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PMA_MACRO_LIBS)
+# for the partitions' typical timing views only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PMA_MACRO_LIBS)
 export ADDITIONAL_LIBS = $(PMA_MACRO_LIBS)
 export ADDITIONAL_LEFS = $(PMA_MACRO_LEFS)
 export LAYER_PARASITICS_FILE = $(PMA_FLOW)/common/rc.tcl
 export SETUP_SLACK_MARGIN ?= 0
-export HOLD_SLACK_MARGIN ?= 15
+export HOLD_SLACK_MARGIN ?= 25
 
 # FLOORPLAN
 export FOOTPRINT_TCL = $(PMA_FLOW)/$(DESIGN_NAME)/pins.tcl

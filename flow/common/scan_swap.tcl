@@ -9,6 +9,15 @@ set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set prefixes [pma_synchronizer_prefixes]
 
+# The timer keeps stale references to destroyed flops in the exceptions that name them, and
+# crashes on the next exception it adds. So the exceptions that end on a clock are written out,
+# removed while their flops still exist, and given again once the new flops do.
+set exceptions_file $::env(OBJECTS_DIR)/scan_swap_exceptions.sdc
+write_sdc $exceptions_file
+foreach clock [all_clocks] {
+  unset_path_exceptions -to $clock
+}
+
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
@@ -32,6 +41,25 @@ foreach inst [$block getInsts] {
   [$scan findITerm SE] connect $scan_enable
   incr swapped
 }
+
+# EXCEPTIONS AGAIN
+set source [open $exceptions_file]
+set command ""
+set restored 0
+while {[gets $source line] >= 0} {
+  append command $line
+  if {[string index $command end] eq "\\"} {
+    set command [string range $command 0 end-1]
+    continue
+  }
+  if {[regexp {^set_(max_delay|min_delay|false_path|multicycle_path)\M.*-to \[get_clocks} $command]} {
+    eval $command
+    incr restored
+  }
+  set command ""
+}
+close $source
+utl::info FLW 941 "scan swap: $restored exceptions to clocks given again"
 
 set others 0
 foreach inst [$block getInsts] {

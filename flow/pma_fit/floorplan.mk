@@ -1,7 +1,7 @@
 # FLOORPLAN
 # Rows only, no macros. Derivation of the outline in runs/.
-export DIE_AREA = 0 0 72.036 138.780
-export CORE_AREA = 1.080 1.080 70.956 137.700
+export DIE_AREA = 0 0 69.444 133.920
+export CORE_AREA = 1.080 1.080 68.364 132.840
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.08
 export MAX_ROUTING_LAYER = M6

@@ -8,7 +8,8 @@ include $(PMA_LEVEL_DIR)../common/common.mk
 # PARTITIONS
 # Placed views of the partitions: abstract LEF and one Liberty per corner, written by
 # `make pma_slice-abstract pma_fit-abstract`.
-PMA_VIEWS = $(PMA_ROOT)/build/pma_slice/results/pma_slice $(PMA_ROOT)/build/pma_fit/results/pma_fit
+PMA_VIEW_ROOT ?= $(PMA_ROOT)/build
+PMA_VIEWS = $(PMA_VIEW_ROOT)/pma_slice/results/pma_slice $(PMA_VIEW_ROOT)/pma_fit/results/pma_fit
 export SYNTH_BLACKBOXES = pma_slice pma_fit
 export SYNTH_CANONICALIZE_TCL = $(PMA_FLOW)/pma_top/synth_blackboxes.tcl
 export PMA_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
@@ -18,6 +19,9 @@ export PMA_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM
 export ADDITIONAL_LIBS = $(PMA_MACRO_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PMA_MACRO_LIBS) $(addsuffix _slow.lib,$(PMA_VIEWS))
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PMA_MACRO_LIBS) $(addsuffix _fast.lib,$(PMA_VIEWS))
+
+# the partitions' own layouts go into the top's GDS
+export ADDITIONAL_GDS = $(PMA_VIEW_ROOT)/pma_slice/results/6_final.gds $(PMA_VIEW_ROOT)/pma_fit/results/6_final.gds
 
 include $(PMA_LEVEL_DIR)floorplan.mk
 

@@ -3,8 +3,8 @@
 # them make the die's height, and the west strip, the slice column and the east strip its width.
 # Derivation in runs/.
 PMA_LEF_SIZE = $(shell sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1 \2/p' $(1) | head -1)
-export PMA_SLICE_SIZE := $(call PMA_LEF_SIZE,$(PMA_ROOT)/build/pma_slice/results/pma_slice.lef)
-export PMA_FIT_SIZE := $(call PMA_LEF_SIZE,$(PMA_ROOT)/build/pma_fit/results/pma_fit.lef)
+export PMA_SLICE_SIZE := $(call PMA_LEF_SIZE,$(filter %/pma_slice,$(PMA_VIEWS)).lef)
+export PMA_FIT_SIZE := $(call PMA_LEF_SIZE,$(filter %/pma_fit,$(PMA_VIEWS)).lef)
 export PMA_WEST_STRIP = 45
 export PMA_CHANNEL = 12
 export PMA_EAST_MARGIN = 6
