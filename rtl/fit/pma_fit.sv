@@ -233,8 +233,17 @@ module pma_fit
   assign scan_out = '0;
 
   // INTERFACE CHECKS
+  // Registers power up at any value, so the checks start with the first reset.
+  logic checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!reset_n_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (reset_n_q && step_valid_q) begin
+    if (checks_armed && reset_n_q && step_valid_q) begin
       assert (!(step_first_q && pass_open_q))
         else $error("pma_fit: est_first inside a pass");
       assert (step_first_q || pass_open_q)

@@ -328,8 +328,17 @@ module pma_fit_solver
   assign busy = !idle_q || fit_valid;
 
   // INTERFACE CHECK
+  // Registers power up at any value, so the checks start with the first reset.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n && start) begin
+    if (checks_armed && reset_n && start) begin
       assert (idle_q)
         else $error("pma_fit: a pass ended while the previous fit was being solved");
     end

@@ -230,8 +230,17 @@ module pma_fit_sums
   // INTERFACE CHECK
   // The moments rely on a pass of positions 0 to 511, so the last step is
   // position 511.
+  // Registers power up at any value, so the checks start with the first reset.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n && valid[14] && last[14]) begin
+    if (checks_armed && reset_n && valid[14] && last[14]) begin
       assert (position == 9'd511)
         else $error("pma_fit: est_last on step %0d of a pass", position);
     end

@@ -162,8 +162,17 @@ module pma_slice
     );
   end
 
+  // Registers power up at any value, so the checks start with the first reset.
+  logic checks_armed = 1'b0;
+
   always @(posedge core_clk) begin
-    if (rst_n_q) begin
+    if (!rst_n_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (checks_armed && rst_n_q) begin
       assert ((accum_hit & result_hit) == '0)
         else $error("accumulation and result pass on one slot macro");
     end

@@ -328,8 +328,17 @@ module pma_slice_accum
   assign mem_slot = write ? write_slot : slot_3;
 
   // CHECKS
+  // Registers power up at any value, so the checks start with the first reset.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       assert (!(read && write))
         else $error("accumulation read and write in one cycle");
       if (beat_valid && beat_pos[0]) begin

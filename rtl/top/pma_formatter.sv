@@ -494,8 +494,17 @@ module pma_formatter
   end
 
   // CHECKS
+  // Registers power up at any value, so the checks start with the first reset.
+  logic checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!rst_n_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (rst_n_q) begin
+    if (checks_armed && rst_n_q) begin
       assert (!(in_valid_q && (result_count_q == RESULT_COUNT_W'(RESULT_DEPTH))))
         else $error("result buffer overflow");
       assert (!(res_tvalid && !res_tready) || (out_valid_next && (out_data_next == res_tdata) && (out_last_next == res_tlast)))

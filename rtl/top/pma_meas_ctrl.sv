@@ -514,8 +514,17 @@ module pma_meas_ctrl
   );
 
   // CHECKS
+  // Registers power up at any value, so the checks start with the first reset.
+  logic checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!rst_n_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (rst_n_q) begin
+    if (checks_armed && rst_n_q) begin
       assert (!(hdr_valid && hdr_enable) || (hdr_slot < SLOT_W'(NUM_SLOTS)))
         else $error("header slot %0d out of range", hdr_slot);
       assert (!(cfg_valid_q && end_now))

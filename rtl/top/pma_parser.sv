@@ -311,8 +311,17 @@ module pma_parser
     end
   end
 
+  // Registers power up at any value, so the checks start with the first reset.
+  logic checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (checks_armed && core_rst_n) begin
       assert (hdr_valid_q == first_history_q[1])
         else $error("hdr_valid not two cycles after the pop of beat 0");
       assert (!(beat_valid_q && !beat_pos_q[0]) || !parity_q)
