@@ -22,3 +22,4 @@ docs:
 	python3 -m docutils --halt=warning doc/verification.rst build/doc/verification.html
 
 include scripts/scan/scan.mk
+include scripts/signoff/checks.mk
