@@ -27,7 +27,7 @@ flow_args = DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   $(if $($(1)_VERILOG),VERILOG_FILES="$(abspath $($(1)_VERILOG))") \
   $(if $($(1)_SDC),PMA_COMMITTED_SDC="$(abspath $($(1)_SDC))") $($(1)_FLOW_ARGS)
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile $(call flow_args,$(1)) \
+orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile $(call flow_args,$(1)) \
   NUM_CORES=$(FLOW_THREADS)
 orfs_run = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/$(2).tcl RUN_LOG_NAME_STEM=$(2)
 

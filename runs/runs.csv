@@ -14,3 +14,11 @@ slice on the derived six-macro outline,4a4aa86,pma_slice,3_place,980,-9.0,-16.8,
 same run at 941 ps,4a4aa86,pma_slice,3_place,941,-48.0,-4489.6,-10.7,not routed,not routed,32700,4322,Slice: six slots and the power sum
 top on placed partition views,4a4aa86,pma_top,3_place,980,0.0,0.0,-9.2,not routed,not routed,27499,5701,Top: placement with the six-slot partitions
 same run at 941 ps,4a4aa86,pma_top,3_place,941,-2.4,-18.1,-9.2,not routed,not routed,27499,5701,Top: placement with the six-slot partitions
+fit first route (clock tree),4c9750d,pma_fit,4_cts,980,-14.2,-27.5,14.8,,,39763,5474,Fit engine: first route
+fit first route (global route),4c9750d,pma_fit,5_1_grt,980,-34.1,-100.4,14.4,0,,40273,5517,Fit engine: first route
+fit first route (final),4c9750d,pma_fit,6_final,980,-12.2,-21.1,9.8,0,0,40273,5517,Fit engine: first route
+same run at 941 ps,4c9750d,pma_fit,6_final,941,-51.2,-2831.6,9.8,0,0,40273,5517,Fit engine: first route
+slice first route (clock tree),4c9750d,pma_slice,4_cts,980,-101.8,-4773,4.7,,,36146,4704,Slice: first route
+slice first route (global route),4c9750d,pma_slice,5_1_grt,980,-143.9,-7558,1.2,0,,36776,4760,Slice: first route
+slice first route (final),4c9750d,pma_slice,6_final,980,-103.8,-4954.3,0.9,0,0,36776,4760,Slice: first route
+same run at 941 ps,4c9750d,pma_slice,6_final,941,-142.8,-11390.4,0.9,0,0,36776,4760,Slice: first route
