@@ -14,98 +14,140 @@ odb = "build/pma_top/results/6_final.odb"
 gds = "build/pma_top/results/6_final.gds"
 
 # POWER
-# Each rail is fed from 16 um bumps on its own 50 um grid, the VSS grid offset by 25 um in both
-# directions. Every bump touches the M9 strap of its rail at three points along its 16 um.
+# Each rail is fed from 16 um bumps on its own 50 um grid over the die, the VSS grid 25 um further
+# north and 3.6 um to the west. Every bump sits over one M9 strap of its rail and touches it at three
+# points along its 16 um.
 [power]
 workload = "test=workload"
+# Written by scripts/bump_sources.py 252.936 633.150
 sources.VDD = [
-  ["M9", 25.0, 19.0], ["M9", 25.0, 25.0], ["M9", 25.0, 31.0],
-  ["M9", 75.0, 19.0], ["M9", 75.0, 25.0], ["M9", 75.0, 31.0],
-  ["M9", 125.0, 19.0], ["M9", 125.0, 25.0], ["M9", 125.0, 31.0],
-  ["M9", 175.0, 19.0], ["M9", 175.0, 25.0], ["M9", 175.0, 31.0],
-  ["M9", 225.0, 19.0], ["M9", 225.0, 25.0], ["M9", 225.0, 31.0],
-  ["M9", 25.0, 69.0], ["M9", 25.0, 75.0], ["M9", 25.0, 81.0],
-  ["M9", 75.0, 69.0], ["M9", 75.0, 75.0], ["M9", 75.0, 81.0],
-  ["M9", 125.0, 69.0], ["M9", 125.0, 75.0], ["M9", 125.0, 81.0],
-  ["M9", 175.0, 69.0], ["M9", 175.0, 75.0], ["M9", 175.0, 81.0],
-  ["M9", 225.0, 69.0], ["M9", 225.0, 75.0], ["M9", 225.0, 81.0],
-  ["M9", 25.0, 119.0], ["M9", 25.0, 125.0], ["M9", 25.0, 131.0],
-  ["M9", 75.0, 119.0], ["M9", 75.0, 125.0], ["M9", 75.0, 131.0],
-  ["M9", 125.0, 119.0], ["M9", 125.0, 125.0], ["M9", 125.0, 131.0],
-  ["M9", 175.0, 119.0], ["M9", 175.0, 125.0], ["M9", 175.0, 131.0],
-  ["M9", 225.0, 119.0], ["M9", 225.0, 125.0], ["M9", 225.0, 131.0],
-  ["M9", 25.0, 169.0], ["M9", 25.0, 175.0], ["M9", 25.0, 181.0],
-  ["M9", 75.0, 169.0], ["M9", 75.0, 175.0], ["M9", 75.0, 181.0],
-  ["M9", 125.0, 169.0], ["M9", 125.0, 175.0], ["M9", 125.0, 181.0],
-  ["M9", 175.0, 169.0], ["M9", 175.0, 175.0], ["M9", 175.0, 181.0],
-  ["M9", 225.0, 169.0], ["M9", 225.0, 175.0], ["M9", 225.0, 181.0],
-  ["M9", 25.0, 219.0], ["M9", 25.0, 225.0], ["M9", 25.0, 231.0],
-  ["M9", 75.0, 219.0], ["M9", 75.0, 225.0], ["M9", 75.0, 231.0],
-  ["M9", 125.0, 219.0], ["M9", 125.0, 225.0], ["M9", 125.0, 231.0],
-  ["M9", 175.0, 219.0], ["M9", 175.0, 225.0], ["M9", 175.0, 231.0],
-  ["M9", 225.0, 219.0], ["M9", 225.0, 225.0], ["M9", 225.0, 231.0],
-  ["M9", 25.0, 269.0], ["M9", 25.0, 275.0], ["M9", 25.0, 281.0],
-  ["M9", 75.0, 269.0], ["M9", 75.0, 275.0], ["M9", 75.0, 281.0],
-  ["M9", 125.0, 269.0], ["M9", 125.0, 275.0], ["M9", 125.0, 281.0],
-  ["M9", 175.0, 269.0], ["M9", 175.0, 275.0], ["M9", 175.0, 281.0],
-  ["M9", 225.0, 269.0], ["M9", 225.0, 275.0], ["M9", 225.0, 281.0],
-  ["M9", 25.0, 319.0], ["M9", 25.0, 325.0], ["M9", 25.0, 331.0],
-  ["M9", 75.0, 319.0], ["M9", 75.0, 325.0], ["M9", 75.0, 331.0],
-  ["M9", 125.0, 319.0], ["M9", 125.0, 325.0], ["M9", 125.0, 331.0],
-  ["M9", 175.0, 319.0], ["M9", 175.0, 325.0], ["M9", 175.0, 331.0],
-  ["M9", 225.0, 319.0], ["M9", 225.0, 325.0], ["M9", 225.0, 331.0],
-  ["M9", 25.0, 369.0], ["M9", 25.0, 375.0], ["M9", 25.0, 381.0],
-  ["M9", 75.0, 369.0], ["M9", 75.0, 375.0], ["M9", 75.0, 381.0],
-  ["M9", 125.0, 369.0], ["M9", 125.0, 375.0], ["M9", 125.0, 381.0],
-  ["M9", 175.0, 369.0], ["M9", 175.0, 375.0], ["M9", 175.0, 381.0],
-  ["M9", 225.0, 369.0], ["M9", 225.0, 375.0], ["M9", 225.0, 381.0],
-  ["M9", 25.0, 419.0], ["M9", 25.0, 425.0], ["M9", 25.0, 431.0],
-  ["M9", 75.0, 419.0], ["M9", 75.0, 425.0], ["M9", 75.0, 431.0],
-  ["M9", 125.0, 419.0], ["M9", 125.0, 425.0], ["M9", 125.0, 431.0],
-  ["M9", 175.0, 419.0], ["M9", 175.0, 425.0], ["M9", 175.0, 431.0],
-  ["M9", 225.0, 419.0], ["M9", 225.0, 425.0], ["M9", 225.0, 431.0],
+  ["M9", 34.68, 19.0], ["M9", 34.68, 25.0], ["M9", 34.68, 31.0],
+  ["M9", 84.68, 19.0], ["M9", 84.68, 25.0], ["M9", 84.68, 31.0],
+  ["M9", 134.68, 19.0], ["M9", 134.68, 25.0], ["M9", 134.68, 31.0],
+  ["M9", 184.68, 19.0], ["M9", 184.68, 25.0], ["M9", 184.68, 31.0],
+  ["M9", 234.68, 19.0], ["M9", 234.68, 25.0], ["M9", 234.68, 31.0],
+  ["M9", 34.68, 69.0], ["M9", 34.68, 75.0], ["M9", 34.68, 81.0],
+  ["M9", 84.68, 69.0], ["M9", 84.68, 75.0], ["M9", 84.68, 81.0],
+  ["M9", 134.68, 69.0], ["M9", 134.68, 75.0], ["M9", 134.68, 81.0],
+  ["M9", 184.68, 69.0], ["M9", 184.68, 75.0], ["M9", 184.68, 81.0],
+  ["M9", 234.68, 69.0], ["M9", 234.68, 75.0], ["M9", 234.68, 81.0],
+  ["M9", 34.68, 119.0], ["M9", 34.68, 125.0], ["M9", 34.68, 131.0],
+  ["M9", 84.68, 119.0], ["M9", 84.68, 125.0], ["M9", 84.68, 131.0],
+  ["M9", 134.68, 119.0], ["M9", 134.68, 125.0], ["M9", 134.68, 131.0],
+  ["M9", 184.68, 119.0], ["M9", 184.68, 125.0], ["M9", 184.68, 131.0],
+  ["M9", 234.68, 119.0], ["M9", 234.68, 125.0], ["M9", 234.68, 131.0],
+  ["M9", 34.68, 169.0], ["M9", 34.68, 175.0], ["M9", 34.68, 181.0],
+  ["M9", 84.68, 169.0], ["M9", 84.68, 175.0], ["M9", 84.68, 181.0],
+  ["M9", 134.68, 169.0], ["M9", 134.68, 175.0], ["M9", 134.68, 181.0],
+  ["M9", 184.68, 169.0], ["M9", 184.68, 175.0], ["M9", 184.68, 181.0],
+  ["M9", 234.68, 169.0], ["M9", 234.68, 175.0], ["M9", 234.68, 181.0],
+  ["M9", 34.68, 219.0], ["M9", 34.68, 225.0], ["M9", 34.68, 231.0],
+  ["M9", 84.68, 219.0], ["M9", 84.68, 225.0], ["M9", 84.68, 231.0],
+  ["M9", 134.68, 219.0], ["M9", 134.68, 225.0], ["M9", 134.68, 231.0],
+  ["M9", 184.68, 219.0], ["M9", 184.68, 225.0], ["M9", 184.68, 231.0],
+  ["M9", 234.68, 219.0], ["M9", 234.68, 225.0], ["M9", 234.68, 231.0],
+  ["M9", 34.68, 269.0], ["M9", 34.68, 275.0], ["M9", 34.68, 281.0],
+  ["M9", 84.68, 269.0], ["M9", 84.68, 275.0], ["M9", 84.68, 281.0],
+  ["M9", 134.68, 269.0], ["M9", 134.68, 275.0], ["M9", 134.68, 281.0],
+  ["M9", 184.68, 269.0], ["M9", 184.68, 275.0], ["M9", 184.68, 281.0],
+  ["M9", 234.68, 269.0], ["M9", 234.68, 275.0], ["M9", 234.68, 281.0],
+  ["M9", 34.68, 319.0], ["M9", 34.68, 325.0], ["M9", 34.68, 331.0],
+  ["M9", 84.68, 319.0], ["M9", 84.68, 325.0], ["M9", 84.68, 331.0],
+  ["M9", 134.68, 319.0], ["M9", 134.68, 325.0], ["M9", 134.68, 331.0],
+  ["M9", 184.68, 319.0], ["M9", 184.68, 325.0], ["M9", 184.68, 331.0],
+  ["M9", 234.68, 319.0], ["M9", 234.68, 325.0], ["M9", 234.68, 331.0],
+  ["M9", 34.68, 369.0], ["M9", 34.68, 375.0], ["M9", 34.68, 381.0],
+  ["M9", 84.68, 369.0], ["M9", 84.68, 375.0], ["M9", 84.68, 381.0],
+  ["M9", 134.68, 369.0], ["M9", 134.68, 375.0], ["M9", 134.68, 381.0],
+  ["M9", 184.68, 369.0], ["M9", 184.68, 375.0], ["M9", 184.68, 381.0],
+  ["M9", 234.68, 369.0], ["M9", 234.68, 375.0], ["M9", 234.68, 381.0],
+  ["M9", 34.68, 419.0], ["M9", 34.68, 425.0], ["M9", 34.68, 431.0],
+  ["M9", 84.68, 419.0], ["M9", 84.68, 425.0], ["M9", 84.68, 431.0],
+  ["M9", 134.68, 419.0], ["M9", 134.68, 425.0], ["M9", 134.68, 431.0],
+  ["M9", 184.68, 419.0], ["M9", 184.68, 425.0], ["M9", 184.68, 431.0],
+  ["M9", 234.68, 419.0], ["M9", 234.68, 425.0], ["M9", 234.68, 431.0],
+  ["M9", 34.68, 469.0], ["M9", 34.68, 475.0], ["M9", 34.68, 481.0],
+  ["M9", 84.68, 469.0], ["M9", 84.68, 475.0], ["M9", 84.68, 481.0],
+  ["M9", 134.68, 469.0], ["M9", 134.68, 475.0], ["M9", 134.68, 481.0],
+  ["M9", 184.68, 469.0], ["M9", 184.68, 475.0], ["M9", 184.68, 481.0],
+  ["M9", 234.68, 469.0], ["M9", 234.68, 475.0], ["M9", 234.68, 481.0],
+  ["M9", 34.68, 519.0], ["M9", 34.68, 525.0], ["M9", 34.68, 531.0],
+  ["M9", 84.68, 519.0], ["M9", 84.68, 525.0], ["M9", 84.68, 531.0],
+  ["M9", 134.68, 519.0], ["M9", 134.68, 525.0], ["M9", 134.68, 531.0],
+  ["M9", 184.68, 519.0], ["M9", 184.68, 525.0], ["M9", 184.68, 531.0],
+  ["M9", 234.68, 519.0], ["M9", 234.68, 525.0], ["M9", 234.68, 531.0],
+  ["M9", 34.68, 569.0], ["M9", 34.68, 575.0], ["M9", 34.68, 581.0],
+  ["M9", 84.68, 569.0], ["M9", 84.68, 575.0], ["M9", 84.68, 581.0],
+  ["M9", 134.68, 569.0], ["M9", 134.68, 575.0], ["M9", 134.68, 581.0],
+  ["M9", 184.68, 569.0], ["M9", 184.68, 575.0], ["M9", 184.68, 581.0],
+  ["M9", 234.68, 569.0], ["M9", 234.68, 575.0], ["M9", 234.68, 581.0],
+  ["M9", 34.68, 619.0], ["M9", 34.68, 625.0], ["M9", 34.68, 631.0],
+  ["M9", 84.68, 619.0], ["M9", 84.68, 625.0], ["M9", 84.68, 631.0],
+  ["M9", 134.68, 619.0], ["M9", 134.68, 625.0], ["M9", 134.68, 631.0],
+  ["M9", 184.68, 619.0], ["M9", 184.68, 625.0], ["M9", 184.68, 631.0],
+  ["M9", 234.68, 619.0], ["M9", 234.68, 625.0], ["M9", 234.68, 631.0],
 ]
 sources.VSS = [
-  ["M9", 50.0, 44.0], ["M9", 50.0, 50.0], ["M9", 50.0, 56.0],
-  ["M9", 100.0, 44.0], ["M9", 100.0, 50.0], ["M9", 100.0, 56.0],
-  ["M9", 150.0, 44.0], ["M9", 150.0, 50.0], ["M9", 150.0, 56.0],
-  ["M9", 200.0, 44.0], ["M9", 200.0, 50.0], ["M9", 200.0, 56.0],
-  ["M9", 250.0, 44.0], ["M9", 250.0, 50.0], ["M9", 250.0, 56.0],
-  ["M9", 50.0, 94.0], ["M9", 50.0, 100.0], ["M9", 50.0, 106.0],
-  ["M9", 100.0, 94.0], ["M9", 100.0, 100.0], ["M9", 100.0, 106.0],
-  ["M9", 150.0, 94.0], ["M9", 150.0, 100.0], ["M9", 150.0, 106.0],
-  ["M9", 200.0, 94.0], ["M9", 200.0, 100.0], ["M9", 200.0, 106.0],
-  ["M9", 250.0, 94.0], ["M9", 250.0, 100.0], ["M9", 250.0, 106.0],
-  ["M9", 50.0, 144.0], ["M9", 50.0, 150.0], ["M9", 50.0, 156.0],
-  ["M9", 100.0, 144.0], ["M9", 100.0, 150.0], ["M9", 100.0, 156.0],
-  ["M9", 150.0, 144.0], ["M9", 150.0, 150.0], ["M9", 150.0, 156.0],
-  ["M9", 200.0, 144.0], ["M9", 200.0, 150.0], ["M9", 200.0, 156.0],
-  ["M9", 250.0, 144.0], ["M9", 250.0, 150.0], ["M9", 250.0, 156.0],
-  ["M9", 50.0, 194.0], ["M9", 50.0, 200.0], ["M9", 50.0, 206.0],
-  ["M9", 100.0, 194.0], ["M9", 100.0, 200.0], ["M9", 100.0, 206.0],
-  ["M9", 150.0, 194.0], ["M9", 150.0, 200.0], ["M9", 150.0, 206.0],
-  ["M9", 200.0, 194.0], ["M9", 200.0, 200.0], ["M9", 200.0, 206.0],
-  ["M9", 250.0, 194.0], ["M9", 250.0, 200.0], ["M9", 250.0, 206.0],
-  ["M9", 50.0, 244.0], ["M9", 50.0, 250.0], ["M9", 50.0, 256.0],
-  ["M9", 100.0, 244.0], ["M9", 100.0, 250.0], ["M9", 100.0, 256.0],
-  ["M9", 150.0, 244.0], ["M9", 150.0, 250.0], ["M9", 150.0, 256.0],
-  ["M9", 200.0, 244.0], ["M9", 200.0, 250.0], ["M9", 200.0, 256.0],
-  ["M9", 250.0, 244.0], ["M9", 250.0, 250.0], ["M9", 250.0, 256.0],
-  ["M9", 50.0, 294.0], ["M9", 50.0, 300.0], ["M9", 50.0, 306.0],
-  ["M9", 100.0, 294.0], ["M9", 100.0, 300.0], ["M9", 100.0, 306.0],
-  ["M9", 150.0, 294.0], ["M9", 150.0, 300.0], ["M9", 150.0, 306.0],
-  ["M9", 200.0, 294.0], ["M9", 200.0, 300.0], ["M9", 200.0, 306.0],
-  ["M9", 250.0, 294.0], ["M9", 250.0, 300.0], ["M9", 250.0, 306.0],
-  ["M9", 50.0, 344.0], ["M9", 50.0, 350.0], ["M9", 50.0, 356.0],
-  ["M9", 100.0, 344.0], ["M9", 100.0, 350.0], ["M9", 100.0, 356.0],
-  ["M9", 150.0, 344.0], ["M9", 150.0, 350.0], ["M9", 150.0, 356.0],
-  ["M9", 200.0, 344.0], ["M9", 200.0, 350.0], ["M9", 200.0, 356.0],
-  ["M9", 250.0, 344.0], ["M9", 250.0, 350.0], ["M9", 250.0, 356.0],
-  ["M9", 50.0, 394.0], ["M9", 50.0, 400.0], ["M9", 50.0, 406.0],
-  ["M9", 100.0, 394.0], ["M9", 100.0, 400.0], ["M9", 100.0, 406.0],
-  ["M9", 150.0, 394.0], ["M9", 150.0, 400.0], ["M9", 150.0, 406.0],
-  ["M9", 200.0, 394.0], ["M9", 200.0, 400.0], ["M9", 200.0, 406.0],
-  ["M9", 250.0, 394.0], ["M9", 250.0, 400.0], ["M9", 250.0, 406.0],
+  ["M9", 31.08, 44.0], ["M9", 31.08, 50.0], ["M9", 31.08, 56.0],
+  ["M9", 81.08, 44.0], ["M9", 81.08, 50.0], ["M9", 81.08, 56.0],
+  ["M9", 131.08, 44.0], ["M9", 131.08, 50.0], ["M9", 131.08, 56.0],
+  ["M9", 181.08, 44.0], ["M9", 181.08, 50.0], ["M9", 181.08, 56.0],
+  ["M9", 231.08, 44.0], ["M9", 231.08, 50.0], ["M9", 231.08, 56.0],
+  ["M9", 31.08, 94.0], ["M9", 31.08, 100.0], ["M9", 31.08, 106.0],
+  ["M9", 81.08, 94.0], ["M9", 81.08, 100.0], ["M9", 81.08, 106.0],
+  ["M9", 131.08, 94.0], ["M9", 131.08, 100.0], ["M9", 131.08, 106.0],
+  ["M9", 181.08, 94.0], ["M9", 181.08, 100.0], ["M9", 181.08, 106.0],
+  ["M9", 231.08, 94.0], ["M9", 231.08, 100.0], ["M9", 231.08, 106.0],
+  ["M9", 31.08, 144.0], ["M9", 31.08, 150.0], ["M9", 31.08, 156.0],
+  ["M9", 81.08, 144.0], ["M9", 81.08, 150.0], ["M9", 81.08, 156.0],
+  ["M9", 131.08, 144.0], ["M9", 131.08, 150.0], ["M9", 131.08, 156.0],
+  ["M9", 181.08, 144.0], ["M9", 181.08, 150.0], ["M9", 181.08, 156.0],
+  ["M9", 231.08, 144.0], ["M9", 231.08, 150.0], ["M9", 231.08, 156.0],
+  ["M9", 31.08, 194.0], ["M9", 31.08, 200.0], ["M9", 31.08, 206.0],
+  ["M9", 81.08, 194.0], ["M9", 81.08, 200.0], ["M9", 81.08, 206.0],
+  ["M9", 131.08, 194.0], ["M9", 131.08, 200.0], ["M9", 131.08, 206.0],
+  ["M9", 181.08, 194.0], ["M9", 181.08, 200.0], ["M9", 181.08, 206.0],
+  ["M9", 231.08, 194.0], ["M9", 231.08, 200.0], ["M9", 231.08, 206.0],
+  ["M9", 31.08, 244.0], ["M9", 31.08, 250.0], ["M9", 31.08, 256.0],
+  ["M9", 81.08, 244.0], ["M9", 81.08, 250.0], ["M9", 81.08, 256.0],
+  ["M9", 131.08, 244.0], ["M9", 131.08, 250.0], ["M9", 131.08, 256.0],
+  ["M9", 181.08, 244.0], ["M9", 181.08, 250.0], ["M9", 181.08, 256.0],
+  ["M9", 231.08, 244.0], ["M9", 231.08, 250.0], ["M9", 231.08, 256.0],
+  ["M9", 31.08, 294.0], ["M9", 31.08, 300.0], ["M9", 31.08, 306.0],
+  ["M9", 81.08, 294.0], ["M9", 81.08, 300.0], ["M9", 81.08, 306.0],
+  ["M9", 131.08, 294.0], ["M9", 131.08, 300.0], ["M9", 131.08, 306.0],
+  ["M9", 181.08, 294.0], ["M9", 181.08, 300.0], ["M9", 181.08, 306.0],
+  ["M9", 231.08, 294.0], ["M9", 231.08, 300.0], ["M9", 231.08, 306.0],
+  ["M9", 31.08, 344.0], ["M9", 31.08, 350.0], ["M9", 31.08, 356.0],
+  ["M9", 81.08, 344.0], ["M9", 81.08, 350.0], ["M9", 81.08, 356.0],
+  ["M9", 131.08, 344.0], ["M9", 131.08, 350.0], ["M9", 131.08, 356.0],
+  ["M9", 181.08, 344.0], ["M9", 181.08, 350.0], ["M9", 181.08, 356.0],
+  ["M9", 231.08, 344.0], ["M9", 231.08, 350.0], ["M9", 231.08, 356.0],
+  ["M9", 31.08, 394.0], ["M9", 31.08, 400.0], ["M9", 31.08, 406.0],
+  ["M9", 81.08, 394.0], ["M9", 81.08, 400.0], ["M9", 81.08, 406.0],
+  ["M9", 131.08, 394.0], ["M9", 131.08, 400.0], ["M9", 131.08, 406.0],
+  ["M9", 181.08, 394.0], ["M9", 181.08, 400.0], ["M9", 181.08, 406.0],
+  ["M9", 231.08, 394.0], ["M9", 231.08, 400.0], ["M9", 231.08, 406.0],
+  ["M9", 31.08, 444.0], ["M9", 31.08, 450.0], ["M9", 31.08, 456.0],
+  ["M9", 81.08, 444.0], ["M9", 81.08, 450.0], ["M9", 81.08, 456.0],
+  ["M9", 131.08, 444.0], ["M9", 131.08, 450.0], ["M9", 131.08, 456.0],
+  ["M9", 181.08, 444.0], ["M9", 181.08, 450.0], ["M9", 181.08, 456.0],
+  ["M9", 231.08, 444.0], ["M9", 231.08, 450.0], ["M9", 231.08, 456.0],
+  ["M9", 31.08, 494.0], ["M9", 31.08, 500.0], ["M9", 31.08, 506.0],
+  ["M9", 81.08, 494.0], ["M9", 81.08, 500.0], ["M9", 81.08, 506.0],
+  ["M9", 131.08, 494.0], ["M9", 131.08, 500.0], ["M9", 131.08, 506.0],
+  ["M9", 181.08, 494.0], ["M9", 181.08, 500.0], ["M9", 181.08, 506.0],
+  ["M9", 231.08, 494.0], ["M9", 231.08, 500.0], ["M9", 231.08, 506.0],
+  ["M9", 31.08, 544.0], ["M9", 31.08, 550.0], ["M9", 31.08, 556.0],
+  ["M9", 81.08, 544.0], ["M9", 81.08, 550.0], ["M9", 81.08, 556.0],
+  ["M9", 131.08, 544.0], ["M9", 131.08, 550.0], ["M9", 131.08, 556.0],
+  ["M9", 181.08, 544.0], ["M9", 181.08, 550.0], ["M9", 181.08, 556.0],
+  ["M9", 231.08, 544.0], ["M9", 231.08, 550.0], ["M9", 231.08, 556.0],
+  ["M9", 31.08, 594.0], ["M9", 31.08, 600.0], ["M9", 31.08, 606.0],
+  ["M9", 81.08, 594.0], ["M9", 81.08, 600.0], ["M9", 81.08, 606.0],
+  ["M9", 131.08, 594.0], ["M9", 131.08, 600.0], ["M9", 131.08, 606.0],
+  ["M9", 181.08, 594.0], ["M9", 181.08, 600.0], ["M9", 181.08, 606.0],
+  ["M9", 231.08, 594.0], ["M9", 231.08, 600.0], ["M9", 231.08, 606.0],
 ]
 
 # MACROS
