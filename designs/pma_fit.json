@@ -31,7 +31,8 @@
     ],
     "instance": "dut.u_fit",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset"
     ]
   },
   "spec": "doc/specification.rst",

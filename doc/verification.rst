@@ -157,7 +157,7 @@ current RTL every run measures 5 cycles:
      - Dropped
      - Largest, cycles
    * - ``workload``
-     - 40
+     - 42
      - 4
      - 5
    * - ``saturation``
@@ -255,8 +255,10 @@ are ``counts`` (165 us simulated, 1.5 to 2 s) and ``slots`` (77 us, about
      - Six modems on four channels with counts of 2 to 4, masks with excluded
        band edges and a notch, status and mask writes between symbols, and
        probes dropped while a modem's slot waits for its result pass. Twelve
-       measurements complete. ``ing_ready`` must stay high after it first
-       rises. This run gives the activity for power.
+       measurements complete. Then one more on a channel with only
+       subcarriers 1, 2 and 4 included and a flat estimate of (9064, 21922),
+       where the fit's denominator D is 14. ``ing_ready`` must stay high after
+       it first rises. This run gives the activity for power.
      - none, it is the throughput and power run
    * - ``saturation``
      - ``rx_clk`` at 0.75 ns keeps the receive FIFO full. Thirty back-to-back
@@ -478,11 +480,57 @@ against the RTL:
   clears the whole accumulator before anything reads it and takes priority
   over the high half's load. A solve cannot start in that first cycle, because
   it follows a pass of 512 steps, and the fit outputs have their own reset.
+- ``step_first_q`` stuck at 0 in the term that opens ``pass_open_q`` in
+  ``pma_fit``. The pass state then stays closed, so the datapath clock also
+  stops when the steps of a pass leave a gap of more than 24 cycles. It stops
+  only once every flag stage and every ``incl`` stage is 0 and the solver is
+  idle with ``fit_valid`` low. In that state the accumulators add zero terms,
+  the position does not advance, the captures and the fit outputs wait for a
+  last step or a write, and the lanes compute values that nothing reads while
+  ``incl`` is 0, so every register that a fit reads keeps its value whether the
+  clock runs or not. The next step restarts the clock in the cycle in which it
+  reaches the port registers, as at the start of a pass.
+- The enable of ``u_clock_gate`` in ``pma_fit`` stuck at 1. The datapath clock
+  then also runs where the gate would be closed. Between passes that is the
+  state of the previous case, in which running the clock changes nothing that
+  a fit reads. After a reset that cuts a pass the gate also closes with
+  ``incl`` bits and stage values left from that pass, which with the mutant
+  move on at once instead of just ahead of the next first step. In both cases
+  they reach each accumulator and the unwrap before that first step, which
+  restarts them, and the reset has cleared the flags that capture the sums.
 
 ``res_last`` of slice 0 stuck at 1 is not one of them. The formatter would
 take its saturated flag on every step, and the next pass issues its first
 steps while the trailer before it waits for the fit, so that trailer would
 carry the next pass's flag. The finish-order rounds of ``slots`` catch it.
+
+Some mutants of the fit engine move one lane by a few codes in cases that a
+smooth channel seldom meets: bit 3 of the log table entry for segment 43 (lane
+0), bit 4 of the exponent entry for c = 15 (lane 2), a step of CORDIC
+iteration 12 that is one too large when y is negative (lane 1), and the carry
+lost from the subtraction of the second product in the solver, which lowers
+D and each scaled numerator by the number of ones in Sx. Over a full band each
+moves a fit by an output unit or less, so a run catches it only where the
+rounding happens to change (``counts`` catches the first, ``slots`` the
+third). The last measurement of ``workload`` includes only subcarriers 1, 2
+and 4, so D is 14 and each lane weighs on the fitted line by whole units.
+Its estimate of (9064, 21922) reaches segment 43 and c = 15, and its last
+CORDIC turn is decided by a residual of -1, which one more in the step of
+iteration 12 reverses. Each of the four changes its trailer, and
+the sign-off runs of ``pma_fit``, which run ``workload`` only, catch them.
+
+``step_valid_q`` inverted in the term that sets ``first_q[1]`` in ``pma_fit``
+is not equivalent. The first flag then enters with the bubbles that carry
+``est_first`` and never with a real first step. Between passes ``est_first``
+stays high, because the controller's position is back at 0, and the drain and
+the solve keep the datapath clock running for more than 350 cycles after the
+last step, so these bubbles restart every loop and accumulator before the next
+pass. A core reset that cuts a pass clears the flags, and the clock then stays
+stopped until the next step arrives, so that pass starts from the stale
+position and sums. The cut result pass of ``core_reset`` catches it (the
+trailer of the next measurement is wrong), but ``designs/pma_fit.json`` runs
+only ``workload``, which has no reset because ``ing_ready`` must stay high in
+it, so the mutant survives in the sign-off of ``pma_fit``.
 
 ``!rsp_valid_q`` inverted in ``respond`` of ``pma_config`` is not equivalent,
 but no run written from the interface can catch it. A response is then formed

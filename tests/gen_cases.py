@@ -429,7 +429,23 @@ def run_workload(s):
             s.mask(25, symbols % 8, rng.getrandbits(256), modem_high=symbols)
             s.wait(20)
     s.status()
+    sparse_fit(s)
     common_tail(s)
+
+
+def sparse_fit(s, chan=2, modem=500):
+    """A channel with only subcarriers 1, 2 and 4 included, where the
+    denominator of the fit is 14 and each lane's phase and level moves the
+    fitted values by whole output units."""
+    s.sync_all()
+    slot = [n for n, state in enumerate(s.model.slots) if state.state == 'idle'][0]
+    s.mask_channel(chan, set(range(pm.SUBCARRIERS)) - {1, 2, 4})
+    s.context(modem, 1, slot, 2, 3000, chan=chan)
+    # The flat estimate lands in log segment 43 at c = 15, and its last CORDIC
+    # turn is decided by a residual of -1.
+    s.symbol(chan, modem, mode=1, ai=9064, aq=21922, expect='first')
+    s.symbol(chan, modem, mode=1, ai=9064, aq=21922, expect='add')
+    s.status()
 
 
 def run_saturation(s):
