@@ -44,6 +44,7 @@ utl::info FLW 961 "[llength $::pma_macro_clocks] macro clock pins hung on the re
 # buffer of the leaf driver's kind of its own, beside the pin.
 set dbu [$block getDbUnitsPerMicron]
 set count 0
+estimate_parasitics -placement
 foreach item [lsort -unique $hung] {
   lassign $item iterm net
   foreach candidate [$net getITerms] {
@@ -60,7 +61,7 @@ foreach item [lsort -unique $hung] {
     incr count
   }
 }
-utl::info FLW 965 "$count macro clock pins behind a buffer of their own"
+utl::info FLW 966 "$count macro clock pins behind a buffer of their own"
 
 # FREE AND GATED TREES
 # The tree builder balances each clock net on its own, so the registers behind the clock gates and

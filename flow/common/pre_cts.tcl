@@ -1,10 +1,11 @@
 # MACRO CLOCK PINS OFF THE TREE
 # The tree builder puts macros on a tree of their own, clocked well before the registers, which
 # costs hold buffers on every macro input. The pins are taken off here and hung on the register
-# tree by post_cts.tcl.
+# tree by post_cts.tcl. The hardened partitions at the top stay on the tree, which balances
+# their clock pins against the insertion delay that their timing views carry.
 set ::pma_macro_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {![[$inst getMaster] isBlock] || ![string match fakeram* [[$inst getMaster] getName]]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "clk"} continue
     set net [$iterm getNet]
