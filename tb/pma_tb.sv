@@ -12,8 +12,8 @@ module pma_tb;
   // CLOCKS, RESETS AND PORTS
   logic                   core_clk = 1'b0;
   logic                   rx_clk = 1'b0;
-  logic                   core_rst_n = 1'b0;
-  logic                   rx_rst_n = 1'b0;
+  logic                   core_rst_n = 1'b1;   // asserted at 50 ps
+  logic                   rx_rst_n = 1'b1;
   logic                   drv_valid = 1'b0;
   logic                   ing_ready;
   logic [DATA_W-1:0]      drv_data = '0;
@@ -518,6 +518,12 @@ module pma_tb;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.98;
     load_cases();
+
+    // The resets fall 50 ps after time 0 rather than start low, because a simulated flop with an
+    // asynchronous clear acts on the falling edge and would keep its power-up value until its clock.
+    #0.05;
+    core_rst_n = 1'b0;
+    rx_rst_n = 1'b0;
     clocks_on = 1'b1;
     drive_idle();
 
