@@ -22,3 +22,16 @@ slice first route (clock tree),4c9750d,pma_slice,4_cts,980,-101.8,-4773,4.7,,,36
 slice first route (global route),4c9750d,pma_slice,5_1_grt,980,-143.9,-7558,1.2,0,,36776,4760,Slice: first route
 slice first route (final),4c9750d,pma_slice,6_final,980,-103.8,-4954.3,0.9,0,0,36776,4760,Slice: first route
 same run at 941 ps,4c9750d,pma_slice,6_final,941,-142.8,-11390.4,0.9,0,0,36776,4760,Slice: first route
+slice first full pass (placement),bee11a7,pma_slice,3_place,980,-39.5,-876.8,-10.7,,,32670,4310,First full pass of the six-slot design
+slice first full pass (clock tree),bee11a7,pma_slice,4_cts,980,-65.6,-1232.4,11.0,,,38784,4885,First full pass of the six-slot design
+slice first full pass (global route),bee11a7,pma_slice,5_1_grt,980,-86.0,-2798.2,4.4,0,,39510,4955,First full pass of the six-slot design
+slice first full pass (final),bee11a7,pma_slice,6_final,980,-63.3,-991.6,-3.2,0,0,39510,4955,First full pass of the six-slot design
+same run at 941 ps,bee11a7,pma_slice,6_final,941,-102.3,-5055.9,-3.2,0,0,39510,4955,First full pass of the six-slot design
+fit first full pass at 58% (placement),bee11a7,pma_fit,3_place,980,-51.8,-2578.8,-8.2,,,36931,5111,First full pass of the six-slot design
+fit first full pass at 58% (clock tree),bee11a7,pma_fit,4_cts,980,-52.8,-2328.4,24.0,,,43432,5721,First full pass of the six-slot design
+fit first full pass at 58% (global route),bee11a7,pma_fit,5_1_grt,980,-77.3,-5170.3,24.9,0,,43864,5759,First full pass of the six-slot design
+fit first full pass at 58% (final),bee11a7,pma_fit,6_final,980,-51.7,-2024.8,17.5,0,0,43864,5759,First full pass of the six-slot design
+same run at 941 ps,bee11a7,pma_fit,6_final,941,-90.7,-10080.3,17.5,0,0,43864,5759,First full pass of the six-slot design
+top first full pass (placement on routed views),bee11a7,pma_top,3_place,980,-48.1,-76.8,-37.1,,,27608,5719,First full pass of the six-slot design
+same run at 941 ps,bee11a7,pma_top,3_place,941,-71.5,-276.8,-37.1,,,27608,5719,First full pass of the six-slot design
+top first full pass (clock tree stopped: RSZ-0060 at 8743 hold buffers),bee11a7,pma_top,4_1_cts,980,,,-148.6,,,,,First full pass of the six-slot design
