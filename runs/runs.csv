@@ -35,3 +35,6 @@ same run at 941 ps,bee11a7,pma_fit,6_final,941,-90.7,-10080.3,17.5,0,0,43864,575
 top first full pass (placement on routed views),bee11a7,pma_top,3_place,980,-48.1,-76.8,-37.1,,,27608,5719,First full pass of the six-slot design
 same run at 941 ps,bee11a7,pma_top,3_place,941,-71.5,-276.8,-37.1,,,27608,5719,First full pass of the six-slot design
 top first full pass (clock tree stopped: RSZ-0060 at 8743 hold buffers),bee11a7,pma_top,4_1_cts,980,,,-148.6,,,,,First full pass of the six-slot design
+fit at the 58% outline,bee11a7,pma_fit,3_place,980,-51.8,-2578.8,-8.2,not routed,not routed,36931,5111,Fit engine: setup paths at the 58% outline
+fit one adder a stage,bee11a7,pma_fit,3_place,980,-9.2,-11.2,-7.9,not routed,not routed,36137,5189,Fit engine: setup paths at the 58% outline
+same run at 941 ps,bee11a7,pma_fit,3_place,941,-48.2,-8462.2,-7.9,not routed,not routed,36137,5189,Fit engine: setup paths at the 58% outline

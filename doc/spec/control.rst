@@ -326,8 +326,8 @@ The body of a packet follows its header with almost no gap, because the
 buffer keeps the output busy. The trailer waits for the fit, and the next
 packet's header cannot pass it. When finished slots wait, a packet therefore
 starts about 630 + F cycles after the one before, where F is the fit
-latency from ``est_last`` at the fit engine. The fit engine's F is 353 cycles
-(section "Fit engine"), which gives about 983 cycles, and the fastest
+latency from ``est_last`` at the fit engine. The fit engine's F is 356 cycles
+(section "Fit engine"), which gives about 986 cycles, and the fastest
 measurement (two probes of 520 cycles) takes 1,040 cycles, so the results
 keep up. Even the 400 cycles that the interface allows would give about 1,030
 cycles.

@@ -150,8 +150,8 @@ The angle is z = Σ d_i A_i, where A_i = round(2^22 atan(2^-i) / 2π) is the
 table in the model. The phase is rebuilt from the octant. When swapped,
 z becomes 1/4 - z, then 1/2 - z for re < 0, then -z for im < 0. The sum is
 rounded to 16 bits by adding 2^5 and dropping six bits. The RTL sums the
-signed terms as one constant per octant plus the terms whose sign is positive.
-That is the same sum modulo 2^22.
+signed terms as one constant per octant plus the doubled terms whose sign is
+positive. That is the same sum modulo 2^22.
 
 The final x is 2 K \|v\| 2^s with K = 1.16444 (iterations 1 to 15). Its leading
 one is bit 17 or bit 16 (e = 17 or 16). The 6 bits below it select a segment j
@@ -200,8 +200,10 @@ Pipeline
 
 Stage k holds the registers written k cycles after a step is presented at the
 ports. The port registers take ``est_*`` directly. A stage holds at most one
-wide carry-propagate adder, or one product or sum of three terms written as a
-carry-save tree, or two of the short adders of the late CORDIC iterations.
+two-operand carry-propagate adder. A carry or a rounding bit goes in as the
+carry of that adder, through an extra low bit, and a sum of several constants
+selected by a few bits is a table. The one exception is the product of the
+log interpolation, which is split into two 10 by 5 bit products.
 
 .. list-table::
    :header-rows: 1
@@ -214,58 +216,81 @@ carry-save tree, or two of the short adders of the late CORDIC iterations.
      - \|re\|, \|im\|
      -
    * - 2
-     - octant, leading zeros
+     - octant, leading zeros and normalization
      -
    * - 3
-     - normalization, iteration 1
+     - iteration 1
      -
    * - 4 to 11
      - iterations 2 to 9, one per stage, final magnitude
      -
-   * - 12 to 14
-     - iterations 10 to 15, two per stage, and the log table, product and sum
+   * - 12
+     - iteration 10, log tables
+     -
+   * - 13
+     - iteration 11, E + F, interpolation product in two halves
+     -
+   * - 14
+     - iteration 12, interpolation product
      -
    * - 15
-     - angle in two partial sums
-     - position p and p², lane counts, level pair sums
+     - iteration 13, log magnitude L
+     -
    * - 16
-     - phase code φ
-     - level step sums, lane counts times p and p²
+     - iteration 14 and the direction of 15
+     - position p and p², lane counts, level pair sums
    * - 17
-     -
-     - step differences of the unwrap, level running sum, index step terms
+     - angle in two partial sums
+     - level step sums, lane counts times p and p²
    * - 18
-     -
-     - running sums inside the step, index accumulators, level moment term
+     - phase code φ
+     - level running sum, index step terms
    * - 19
      -
-     - offset loop, unwrapped u, level moment accumulator
+     - step differences of the unwrap, index accumulators, level moment
+       term
    * - 20
      -
-     - phase pair sums, level Sxy capture
+     - unwrap pair sums, level moment accumulator
    * - 21
      -
-     - phase step sums
+     - running sums inside the step, level Sxy capture
    * - 22
      -
-     - phase running sum
+     - offset loop, unwrapped u
    * - 23
      -
-     - phase moment term
+     - phase pair sums
    * - 24
      -
-     - phase moment accumulator
+     - phase step sums
    * - 25
+     -
+     - phase running sum
+   * - 26
+     -
+     - phase moment term
+   * - 27
+     -
+     - phase moment accumulator
+   * - 28
      -
      - phase Sxy capture, solver start
 
+The CORDIC turns only y from iteration 10 on, one iteration per stage,
+because the direction of each iteration is the sign of the y that the one
+before leaves. The angle is summed from four tables of the turn bits. The
+first holds the octant offset, the rounding, the constant and the terms of
+iterations 1 to 3, and the others the terms of iterations 4 to 6, 7 to 9 and
+10 to 15. Stage 17 adds them in two pairs and stage 18 adds the pairs.
+
 The unwrap carries two things from step to step. The raw φ of the last
-included subcarrier is carried through multiplexers only, in stage 17, and
-each lane's difference to its predecessor is formed there. Stage 18 sums the
-differences inside the step. The only loop with an adder is the offset in
-stage 19, which adds the step's total to the u of the last included
-subcarrier. A step with ``est_first`` restarts both loops and every
-accumulator.
+included subcarrier is carried through multiplexers only, in stage 19, and
+each lane's difference to its predecessor is formed there. Stages 20 and 21
+sum the differences inside the step, as pairs first. The only loop with an
+adder is the offset in stage 22, which adds the step's total to the u of the
+last included subcarrier. A step with ``est_first`` restarts both loops and
+every accumulator.
 
 The band forms the moments against x without a product by the position. For
 a value y (L or u), let T_p be the sum of step p's values, M_p = Σ k y(4p + k)
@@ -280,8 +305,9 @@ the capture. The moment terms and their accumulators wrap at the width of
 Sxy (40 bits for the level, 48 for the phase), which is exact because the
 final Sxy fits. The identity holds only for a pass of positions 0 to 511, which
 the interface guarantees and an assertion checks. For the index sums, p² is
-kept by adding 2p + 1 at every step, and n p, (Σk) p and n p² are each a sum
-of three shifted terms, because n and Σk have 3 bits.
+kept by adding 2p + 1 at every step. Because n is at most 4 and Σk at most 6,
+each of n p, (Σk) p and n p² is a sum of two shifted copies of p or p², and
+Σk², which is below 16, fills the four low bits of 16 n p² in the step term.
 
 A step's terms reach their accumulators, and a pass's sums are captured, at
 these stages:
@@ -294,30 +320,29 @@ these stages:
      - Accumulated
      - Captured
    * - Sy of the level (running sum)
-     - 17
-     - 18
-   * - n, Sx, Sxx
      - 18
      - 19
-   * - Sxy of the level
+   * - n, Sx, Sxx
      - 19
      - 20
+   * - Sxy of the level
+     - 20
+     - 21
    * - Sy of the phase (running sum)
-     - 22
-     - 23
-   * - Sxy of the phase
-     - 24
      - 25
+     - 26
+   * - Sxy of the phase
+     - 27
+     - 28
 
 Every sum is copied to its capture register one cycle after the pass's last
 step was added, so a new pass can start in the cycle after ``est_last`` and
 add into the same accumulators while the solver reads the copies.
 
-After placement at 980 ps, with ideal clocks and placement parasitics, the
-worst stages are CORDIC iteration 3 (-1.3 ps) and the log magnitude output
-(-0.2 ps). The sums and the solver meet the period. At 941 ps stages of 16 to
-23 logic levels miss by up to 40 ps. The run record "Fit engine:
-pipelining of the sums and the solver" gives the figures.
+After placement at 980 ps, with ideal clocks and placement parasitics, one
+endpoint of CORDIC iteration 3 misses by 9.2 ps and five more by less than
+1 ps (TNS -11.2 ps). At 941 ps, 412 endpoints miss by up to 48.2 ps. The run
+record "Fit engine: setup paths at the 58% outline" gives the figures.
 
 Solver
 ~~~~~~
@@ -325,7 +350,8 @@ Solver
 The solver has one 71-bit accumulator, with its adder split into a low part
 of 48 bits and a high part of 23 bits. The low part adds in the cycle of a
 step and registers its carry. The high part adds in the next cycle, from that
-carry and registered operands. Products are formed by shift and add, one
+carry and registered operands. Each part takes its carry through an extra low
+bit, so both are two-operand adders. Products are formed by shift and add, one
 multiplier bit per cycle, with n (12 bits), Sx (21) or Sxx (32) as the
 multiplier, and the high half of a product's last step settles in the cycle
 after it. D fits in the low part, so the next step can load it at once.
@@ -373,9 +399,9 @@ Sxx), a load, the second product (21 cycles by Sx), a settle, a round, a load,
      -
 
 The sequence does not depend on the data, so the latency is fixed. The flags
-reach the solver's start 25 cycles after ``est_last`` is presented, the first
+reach the solver's start 28 cycles after ``est_last`` is presented, the first
 load follows one cycle later, and the sequence takes 327 cycles, so
-``fit_valid`` is high 353 cycles after the cycle in which ``est_last`` is
+``fit_valid`` is high 356 cycles after the cycle in which ``est_last`` is
 presented. That is within the 400 cycles that the interface allows, and
 shorter than a pass of 512 steps, so the solver is always idle when the next
 pass is captured. ``fit_delay``, ``fit_phase`` and ``fit_tilt`` are written as
@@ -456,10 +482,14 @@ mid-pass, each followed by a step in the first cycle after reset. Every fit
 matched. It has not been repeated on the current RTL.
 
 The current RTL passes the top-level testbench, which compares every fit bit
-for bit with the model. A short stand-alone simulation of ``pma_fit`` with six
-passes (a full band, an interior gap of 128 positions with gaps between steps,
-the narrow channel, n = 0, n = 1, and back-to-back passes) matched the model
-on every fit, with ``fit_valid`` 353 cycles after ``est_last`` each time. Its
-four-state run showed no unknown output once the registered reset had reached
-the outputs. It had no reset in mid-pass. In the project the partition is
+for bit with the model. After the lanes and the band were pipelined for the
+58% outline, the lanes (CORDIC, angle and log magnitude) were compared bit for
+bit with the model in a stand-alone simulation of 66,786 estimates: every one
+with \|re\| and \|im\| up to 40, all pairs of 15 corner values (0, ±1, ±2,
+full scale, powers of two) and random estimates of every amplitude. All
+matched. In a stand-alone full-band pass of ``pma_fit``, ``fit_valid`` came
+three cycles later than on the RTL before the change, 356 cycles after
+``est_last``, and the fit was unchanged. The six-pass stand-alone run and its four-state run
+were made on the RTL before that change and have not been repeated, and no
+stand-alone run has had a reset in mid-pass. In the project the partition is
 tested where it stands, by the top-level testbench.

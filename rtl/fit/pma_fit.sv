@@ -29,7 +29,7 @@ module pma_fit
   output logic [FIT_CHAINS-1:0]      scan_out
 );
 
-  localparam int STAGES = 24;            // flag stages that the units read
+  localparam int STAGES = 27;            // flag stages that the units read
   localparam int LEVEL_W = 19;
   localparam int UNWRAPPED_W = 27;
 
@@ -98,7 +98,7 @@ module pma_fit
   logic [STAGES:1]   valid_q;
   logic [STAGES-1:1] first_q;
   logic [STAGES:1]   last_q;
-  logic [LANES-1:0] incl_q [1:18];
+  logic [LANES-1:0] incl_q [1:21];
 
   always_ff @(posedge datapath_clk) begin
     if (!reset_n_q) begin
@@ -114,7 +114,7 @@ module pma_fit
 
   always_ff @(posedge datapath_clk) begin
     incl_q[1] <= step_valid_q ? step_incl_q : '0;
-    for (int s = 2; s <= 18; s++) begin
+    for (int s = 2; s <= 21; s++) begin
       incl_q[s] <= incl_q[s-1];
     end
   end
@@ -170,11 +170,11 @@ module pma_fit
 
   pma_fit_unwrap u_unwrap (
     .clk        (datapath_clk),
-    .first      (first_q[16]),
-    .incl       (incl_q[16]),
+    .first      (first_q[18]),
+    .incl       (incl_q[18]),
     .phase      (phase),
-    .late_first (first_q[18]),
-    .late_incl  (incl_q[18]),
+    .late_first (first_q[21]),
+    .late_incl  (incl_q[21]),
     .unwrapped  (unwrapped)
   );
 
@@ -190,10 +190,10 @@ module pma_fit
   pma_fit_sums u_sums (
     .clk         (datapath_clk),
     .reset_n     (reset_n_q),
-    .valid       (valid_q[22:14]),
-    .first       (first_q[23:14]),
-    .last        (last_q[24:14]),
-    .level_incl  (incl_q[14]),
+    .valid       (valid_q[25:15]),
+    .first       (first_q[26:15]),
+    .last        (last_q[27:15]),
+    .level_incl  (incl_q[15]),
     .level       (level),
     .phase       (unwrapped),
     .count       (count),
@@ -209,7 +209,7 @@ module pma_fit
   pma_fit_solver u_solver (
     .clk         (datapath_clk),
     .reset_n     (reset_n_q),
-    .start       (last_q[24]),
+    .start       (last_q[27]),
     .count       (count),
     .sum_x       (sum_x),
     .sum_xx      (sum_xx),

@@ -34,56 +34,101 @@ module pma_fit_angle (
   localparam int QUARTER = 1 << 20;
   localparam int ROUNDING = 1 << 5;
 
-  // OCTANT
-  // The folded angle z is mapped back as phase = sign * z + offset, with
-  // sign -1 for an odd number of reflections.
+  // The phase is rebuilt as phase = sign * z + offset, with sign -1 for an
+  // odd number of reflections, and sign * z is a constant plus the doubled
+  // terms whose sign is positive. Each group of terms below is a table of
+  // a few turn bits, so every stage has one add.
+
+  // doubled terms of iterations first to first + count - 1 whose bit is set
+  function automatic logic [21:0] terms(int first, int count, int bits);
+    terms = '0;
+    for (int j = 0; j < count; j++) begin
+      if (bits[j]) begin
+        terms = terms + (atan(first + j) << 1);
+      end
+    end
+  endfunction
+
+  // index {swap, negative re, negative im, turn[3:1]}: octant offset,
+  // rounding, the constant and the terms of iterations 1 to 3
+  function automatic logic [21:0] head(int index);
+    logic        octant_swap;
+    logic        octant_re;
+    logic        octant_im;
+    logic        octant_reflected;
+    logic [2:0]  first_bits;
+    logic [21:0] offset;
+    octant_swap = index[5];
+    octant_re = index[4];
+    octant_im = index[3];
+    octant_reflected = octant_swap ^ octant_re ^ octant_im;
+    first_bits = 3'(index) ^ {3{octant_reflected}};
+    if (octant_swap) begin
+      offset = octant_im ? 22'(-QUARTER) : 22'(QUARTER);
+    end else begin
+      offset = octant_re ? 22'(2 * QUARTER) : 22'd0;
+    end
+    head = offset + 22'(ROUNDING - ATAN_SUM) + terms(1, 3, first_bits);
+  endfunction
+
+  // STAGE 17: TABLES AND TWO PARTIAL SUMS
   logic        reflected;
-  logic [21:0] offset;
+  logic [15:4] positive;
+  logic [5:0]  head_index;
+  logic [21:0] head_term;
+  logic [21:0] middle_term;          // iterations 4 to 6
+  logic [14:0] low_term;             // iterations 7 to 9
+  logic [14:0] tail_term;            // iterations 10 to 15
 
   assign reflected = swap ^ negative_re ^ negative_im;
+  assign positive = turn[15:4] ^ {12{reflected}};
+  assign head_index = {swap, negative_re, negative_im, turn[3:1]};
 
   always_comb begin
-    if (swap) begin
-      offset = negative_im ? 22'(-QUARTER) : 22'(QUARTER);
-    end else begin
-      offset = negative_re ? 22'(2 * QUARTER) : 22'd0;
-    end
-  end
-
-  // ANGLE SUM
-  // sign * z is a sum of +-atan terms, written as a constant plus the
-  // doubled terms whose sign is positive. The large terms and the small
-  // ones are summed apart in stage 15 and joined in stage 16.
-  logic [21:0] coarse;
-  logic [13:0] fine;
-
-  always_comb begin
-    coarse = offset + 22'(ROUNDING - ATAN_SUM);
-    for (int i = 1; i <= 7; i++) begin
-      coarse = coarse + ((turn[i] ^ reflected) ? atan(i) << 1 : 22'd0);
+    head_term = '0;
+    for (int c = 0; c < 64; c++) begin
+      if (head_index == 6'(c)) begin
+        head_term = head(c);
+      end
     end
   end
 
   always_comb begin
-    fine = '0;
-    for (int i = 8; i <= 15; i++) begin
-      fine = fine + ((turn[i] ^ reflected) ? 14'(atan(i) << 1) : 14'd0);
+    middle_term = '0;
+    low_term = '0;
+    for (int c = 0; c < 8; c++) begin
+      if (positive[6:4] == 3'(c)) begin
+        middle_term = terms(4, 3, c);
+      end
+      if (positive[9:7] == 3'(c)) begin
+        low_term = 15'(terms(7, 3, c));
+      end
     end
   end
 
-  logic [21:0] coarse_q;
-  logic [13:0] fine_q;
+  always_comb begin
+    tail_term = '0;
+    for (int c = 0; c < 64; c++) begin
+      if (positive[15:10] == 6'(c)) begin
+        tail_term = 15'(terms(10, 6, c));
+      end
+    end
+  end
+
+  logic [21:0] upper_q;
+  logic [14:0] lower_q;
   logic        zero_q;
 
   always_ff @(posedge clk) begin
-    coarse_q <= coarse;
-    fine_q <= fine;
+    upper_q <= head_term + middle_term;
+    lower_q <= low_term + tail_term;
     zero_q <= zero;
   end
 
+  // STAGE 18: PHASE CODE
   logic [21:0] angle;
 
-  assign angle = coarse_q + 22'(fine_q);
+  assign angle = upper_q + 22'(lower_q);
 
   always_ff @(posedge clk) begin
     phase <= zero_q ? 16'd0 : angle[21:6];

@@ -7,11 +7,11 @@ module pma_fit_cordic
   input  logic [SAMPLE_W-1:0] im,
   output logic [17:0]         magnitude,    // stage 11, 2 * K * |v| * 2^shift
   output logic [3:0]          shift,        // stage 11
-  output logic [15:1]         turn,         // stage 14, 1 where iteration i turned clockwise
-  output logic                swap,         // stage 14, |im| > |re|
-  output logic                negative_re,  // stage 14
-  output logic                negative_im,  // stage 14
-  output logic                zero          // stage 14, zero estimate
+  output logic [15:1]         turn,         // stage 16, 1 where iteration i turned clockwise
+  output logic                swap,         // stage 16, |im| > |re|
+  output logic                negative_re,  // stage 16
+  output logic                negative_im,  // stage 16
+  output logic                zero          // stage 16, zero estimate
 );
 
   // STAGE 1: MAGNITUDES
@@ -25,10 +25,15 @@ module pma_fit_cordic
     sign_q <= {re[15], im[15]};
   end
 
-  // STAGE 2: FOLD INTO THE FIRST OCTANT
+  // STAGE 2: FOLD INTO THE FIRST OCTANT AND NORMALIZE
+  // Both parts are shifted until bit 15 of the larger is set, which gives
+  // every estimate the angle and magnitude resolution of a full-scale one.
+  // The shift and the comparison run side by side on the stage 1 values.
   logic [15:0] either;
   logic        fold_swap;
   logic [3:0]  leading_zeros;
+  logic [15:0] re_normal;
+  logic [15:0] im_normal;
 
   assign fold_swap = im_abs_q > re_abs_q;
   assign either = re_abs_q | im_abs_q;
@@ -42,34 +47,29 @@ module pma_fit_cordic
     end
   end
 
+  assign re_normal = re_abs_q << leading_zeros;
+  assign im_normal = im_abs_q << leading_zeros;
+
   logic [15:0] large_q;
   logic [15:0] small_q;
   logic [6:0]  fold_2_q;    // {swap, negative re, negative im, shift}
 
   always_ff @(posedge clk) begin
-    large_q <= fold_swap ? im_abs_q : re_abs_q;
-    small_q <= fold_swap ? re_abs_q : im_abs_q;
+    large_q <= fold_swap ? im_normal : re_normal;
+    small_q <= fold_swap ? re_normal : im_normal;
     fold_2_q <= {fold_swap, sign_q, leading_zeros};
   end
 
-  // STAGE 3: NORMALIZE AND FIRST ROTATION
-  // Shifting both parts until bit 15 of the larger is set gives every
-  // estimate the angle and magnitude resolution of a full-scale one.
+  // STAGE 3: FIRST ROTATION
   // Iteration 1 always turns clockwise because y is not negative, and with
   // one guard bit its steps need no rounding.
-  logic [15:0] large_normal;
-  logic [15:0] small_normal;
-
-  assign large_normal = large_q << fold_2_q[3:0];
-  assign small_normal = small_q << fold_2_q[3:0];
-
   logic [17:0]        x_2_q;
   logic signed [17:0] y_2_q;
   logic [6:0]         fold_3_q;
 
   always_ff @(posedge clk) begin
-    x_2_q <= {1'b0, large_normal, 1'b0} + 18'(small_normal);
-    y_2_q <= {1'b0, small_normal, 1'b0} - 18'(large_normal);
+    x_2_q <= {1'b0, large_q, 1'b0} + 18'(small_q);
+    y_2_q <= {1'b0, small_q, 1'b0} - 18'(large_q);
     fold_3_q <= fold_2_q;
   end
 
@@ -207,9 +207,10 @@ module pma_fit_cordic
 
   assign shift = fold_11[3:0];
 
-  // STAGES 12 TO 14: ITERATIONS 10 TO 15
+  // STAGES 12 TO 16: ITERATIONS 10 TO 15
   // From iteration 10 on |y| < 2^(i-1), so round(y / 2^i) is zero and x
-  // keeps its value. Only the narrow y is turned, two iterations per stage.
+  // keeps its value. Only the narrow y is turned, one iteration per stage,
+  // because the direction of each turn is the sign of the one before.
   function automatic logic signed [10:0] late_turn(logic signed [10:0] y, logic [17:0] x, int i);
     logic [10:0] step;
     logic        carry;
@@ -221,43 +222,71 @@ module pma_fit_cordic
   endfunction
 
   logic signed [9:0] y_11;
-  logic signed [8:0] y_12;
+  logic signed [9:0] y_11_q;
+  logic [17:10]      x_11_q;       // what iterations 11 to 14 read of x
+  logic [10:1]       turn_11_q;
+  logic [2:0]        octant_11_q;
+  logic              zero_11_q;
 
   assign y_11 = 10'(late_turn(y_10, magnitude, 10));
-  assign y_12 = 9'(late_turn(11'(y_11), magnitude, 11));
 
+  always_ff @(posedge clk) begin
+    y_11_q <= y_11;
+    x_11_q <= magnitude[17:10];
+    turn_11_q <= {!y_10[10], turn_10};
+    octant_11_q <= fold_11[6:4];
+    zero_11_q <= !(magnitude[17] || magnitude[16]);
+  end
+
+  logic signed [8:0] y_12;
   logic signed [8:0] y_12_q;
-  logic [17:11]      x_12_q;       // what iterations 12 and 13 read of x
+  logic [17:11]      x_12_q;
   logic [11:1]       turn_12_q;
   logic [2:0]        octant_12_q;
   logic              zero_12_q;
 
+  assign y_12 = 9'(late_turn(11'(y_11_q), {x_11_q, 10'd0}, 11));
+
   always_ff @(posedge clk) begin
     y_12_q <= y_12;
-    x_12_q <= magnitude[17:11];
-    turn_12_q <= {!y_11[9], !y_10[10], turn_10};
-    octant_12_q <= fold_11[6:4];
-    zero_12_q <= !(magnitude[17] || magnitude[16]);
+    x_12_q <= x_11_q[17:11];
+    turn_12_q <= {!y_11_q[9], turn_11_q};
+    octant_12_q <= octant_11_q;
+    zero_12_q <= zero_11_q;
   end
 
   logic signed [7:0] y_13;
-  logic signed [6:0] y_14;
-
-  assign y_13 = 8'(late_turn(11'(y_12_q), {x_12_q, 11'd0}, 12));
-  assign y_14 = 7'(late_turn(11'(y_13), {x_12_q, 11'd0}, 13));
-
-  logic signed [6:0] y_14_q;
-  logic [17:13]      x_14_q;       // what iteration 14 reads of x
-  logic [13:1]       turn_14_q;
+  logic signed [7:0] y_13_q;
+  logic [17:12]      x_13_q;
+  logic [12:1]       turn_13_q;
   logic [2:0]        octant_13_q;
   logic              zero_13_q;
 
+  assign y_13 = 8'(late_turn(11'(y_12_q), {x_12_q, 11'd0}, 12));
+
   always_ff @(posedge clk) begin
-    y_14_q <= y_14;
-    x_14_q <= x_12_q[17:13];
-    turn_14_q <= {!y_13[7], !y_12_q[8], turn_12_q};
+    y_13_q <= y_13;
+    x_13_q <= x_12_q[17:12];
+    turn_13_q <= {!y_12_q[8], turn_12_q};
     octant_13_q <= octant_12_q;
     zero_13_q <= zero_12_q;
+  end
+
+  logic signed [6:0] y_14;
+  logic signed [6:0] y_14_q;
+  logic [17:13]      x_14_q;
+  logic [13:1]       turn_14_q;
+  logic [2:0]        octant_14_q;
+  logic              zero_14_q;
+
+  assign y_14 = 7'(late_turn(11'(y_13_q), {x_13_q, 12'd0}, 13));
+
+  always_ff @(posedge clk) begin
+    y_14_q <= y_14;
+    x_14_q <= x_13_q[17:13];
+    turn_14_q <= {!y_13_q[7], turn_13_q};
+    octant_14_q <= octant_13_q;
+    zero_14_q <= zero_13_q;
   end
 
   // Iteration 15 only needs its direction, the sign of y after iteration 14.
@@ -267,10 +296,10 @@ module pma_fit_cordic
 
   always_ff @(posedge clk) begin
     turn <= {!y_15[5], !y_14_q[6], turn_14_q};
-    swap <= octant_13_q[2];
-    negative_re <= octant_13_q[1];
-    negative_im <= octant_13_q[0];
-    zero <= zero_13_q;
+    swap <= octant_14_q[2];
+    negative_re <= octant_14_q[1];
+    negative_im <= octant_14_q[0];
+    zero <= zero_14_q;
   end
 
 endmodule

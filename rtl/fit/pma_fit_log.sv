@@ -3,7 +3,7 @@ module pma_fit_log (
   input  logic        clk,
   input  logic [17:0] magnitude,     // 2 * K * |v| * 2^shift, zero or at least 2^16
   input  logic [3:0]  shift,
-  output logic [18:0] level          // 20 log10 |v| in 2^-12 dB, floored at 0
+  output logic [18:0] level          // stage 15, 20 log10 |v| in 2^-12 dB, floored at 0
 );
 
   // round(4096 * 20 * log10(1 + j / 64))
@@ -148,26 +148,41 @@ module pma_fit_log (
     zero_12_q <= !(magnitude[17] || magnitude[16]);
   end
 
-  // STAGE 13: INTERPOLATION PRODUCT
-  logic signed [19:0] exponent_13_q;
-  logic [14:0]        base_13_q;
-  logic [19:0]        product_q;
+  // STAGE 13: TABLE SUM, INTERPOLATION PRODUCT IN TWO HALVES
+  logic signed [20:0] offset_13_q;     // E + F
+  logic [14:0]        product_low_q;   // delta times rest[4:0]
+  logic [14:0]        product_high_q;  // delta times rest[9:5]
   logic               zero_13_q;
 
   always_ff @(posedge clk) begin
-    exponent_13_q <= exponent_12_q;
-    base_13_q <= base_12_q;
-    product_q <= delta_q * rest_q;
+    offset_13_q <= 21'($signed(exponent_12_q)) + 21'(base_12_q);
+    product_low_q <= delta_q * rest_q[4:0];
+    product_high_q <= delta_q * rest_q[9:5];
     zero_13_q <= zero_12_q;
   end
 
-  // STAGE 14: SUM AND FLOOR
-  logic signed [20:0] sum;
-
-  assign sum = 21'(exponent_13_q) + 21'(base_13_q) + 21'((product_q + 20'd512) >> 10);
+  // STAGE 14: PRODUCT
+  logic signed [20:0] offset_14_q;
+  logic [19:0]        product_q;
+  logic               zero_14_q;
 
   always_ff @(posedge clk) begin
-    level <= (zero_13_q || sum < 0) ? 19'd0 : sum[18:0];
+    offset_14_q <= offset_13_q;
+    product_q <= {product_high_q, 5'd0} + 20'(product_low_q);
+    zero_14_q <= zero_13_q;
+  end
+
+  // STAGE 15: SUM AND FLOOR
+  // The rounding bit of the interpolation goes in as carry, through an
+  // extra low bit, so the sum is one adder.
+  logic [21:0]        sum_wide;
+  logic signed [20:0] sum;
+
+  assign sum_wide = {offset_14_q, 1'b1} + {11'(product_q[19:10]), product_q[9]};
+  assign sum = sum_wide[21:1];
+
+  always_ff @(posedge clk) begin
+    level <= (zero_14_q || sum < 0) ? 19'd0 : sum[18:0];
   end
 
 endmodule

@@ -108,12 +108,14 @@ module pma_fit_solver
   logic [LOW-1:0]  augend;
   logic [LOW-1:0]  addend;
   logic            carry_in;
+  logic [LOW+1:0]  low_wide;
   logic [LOW:0]    low_sum;
 
   logic            high_active_q;
   logic            high_invert_q;
   logic [HIGH-1:0] high_addend_q;
   logic            carry_q;
+  logic [HIGH:0]   high_wide;
   logic [HIGH-1:0] high_sum;
 
   assign multiply = multiply_first_q || multiply_second_q;
@@ -145,10 +147,14 @@ module pma_fit_solver
     end
   end
 
-  assign low_sum = {1'b0, augend} + {1'b0, addend} + (LOW+1)'(carry_in);
+  // Each carry goes in through an extra low bit, so that both halves are
+  // two-operand adders.
+  assign low_wide = {1'b0, augend, 1'b1} + {1'b0, addend, carry_in};
+  assign low_sum = low_wide[LOW+1:1];
   assign quotient_bit = (|shifted[46:42]) || !low_sum[LOW-1];
 
-  assign high_sum = (accumulator_q[WIDTH-1:LOW] ^ {HIGH{high_invert_q}}) + high_addend_q + HIGH'(carry_q);
+  assign high_wide = {accumulator_q[WIDTH-1:LOW] ^ {HIGH{high_invert_q}}, 1'b1} + {high_addend_q, carry_q};
+  assign high_sum = high_wide[HIGH:1];
 
   // The round step forms the dividend X = |N| 2^(a+1) + D 2^b, and the
   // quotient takes X >> (b+1) over D. Its high half settles in the load

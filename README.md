@@ -33,10 +33,10 @@ its clock tree. Nothing is signed off: every open item stands in
 | Line and branch coverage | 90% | passes | `signoff run` coverage, in CI | aaa5ac0 |
 | Mutants | sign-off's bars | pass at every level; survivors written up in the verification notes | `signoff run` mutants | aaa5ac0 |
 | Slice setup at 980 ps, placed | WNS no worse than -49 ps | -39.5 ps | first full pass | bee11a7 |
-| Fit engine setup at 980 ps, placed | WNS no worse than -49 ps | -51.8 ps on the 58% outline (-1.3 ps at 54%) | first full pass; `runs/fit_pipelining.rst` | bee11a7 |
+| Fit engine setup at 980 ps, placed | WNS no worse than -49 ps | -9.2 ps on the 58% outline after one adder a stage (-51.8 ps in the first full pass) | `runs/fit_timing_58.rst` | the commit that adds that record |
 | Top setup at 980 ps, placed | WNS no worse than -49 ps | -48.1 ps on the routed partitions' views (0.0 ps on placed views) | first full pass; `runs/top_first_placement.rst` | bee11a7 |
 | Slice sign-off, routed | SIGNOFF PASS | setup -63.3 ps, hold -4.4 ps, gate-level run from one random start; every other check passes | `signoff run signoff/pma_slice.toml` | aaa5ac0 |
-| Fit engine sign-off, routed | SIGNOFF PASS | setup -51.7 ps, gate-level run from one random start; every other check passes | `signoff run signoff/pma_fit.toml` | aaa5ac0 |
+| Fit engine sign-off, routed (RTL before one adder a stage) | SIGNOFF PASS | setup -51.7 ps, gate-level run from one random start; every other check passes | `signoff run signoff/pma_fit.toml` | aaa5ac0 |
 | Setup at 941 ps (B0), routed | reported | slice -102.3 ps, fit engine -90.7 ps | first full pass | bee11a7 |
 | Top clock tree and routing | routed, SIGNOFF PASS | stopped in the clock tree: hold repair of scan paths between gated and free registers reached its buffer limit at -148.6 ps | `runs/first_full_pass.rst` | bee11a7 |
 | Slice utilization over the rows, placed | 52% | 52.0% | own utilization check, first full pass | bee11a7 |
