@@ -166,8 +166,10 @@ Resets
 Each is synchronized into its own domain by ``pma_reset_sync``, which asserts at
 once and releases on its own clock. Every flop is reset synchronously from a
 synchronizer output, or not at all, because no ASAP7 scan flop has an
-asynchronous reset. The one exception is the path that lowers ``ing_ready`` at
-once with ``rx_rst_n``. The synchronized core reset is registered once more at
+asynchronous reset. The one exception is the ``ing_ready`` flop, which the
+``rx_rst_n`` pin clears at once. The synchronized receive reset also holds it
+low, for two ``rx_clk`` edges after the pin releases, so the release never meets
+a change at its input. The synchronized core reset is registered once more at
 each partition input, so the partitions enter and leave reset one core cycle
 after the top.
 

@@ -251,6 +251,12 @@ from = ["u_front.u_rx_fifo.g_entry*"]
 reason = "FIFO words, read by the core side only at entries that the synchronized write pointer shows written"
 
 [[crossing]]
+scheme = "other"
+from = ["rx_rst_n"]
+to = ["u_front.u_rx_fifo.ing_ready_q"]
+reason = "ing_ready falls at once with the receive reset pin; the synchronized reset holds its input low for two edges after the pin releases, so the release is never sampled against a change"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "rx_rst_n"]

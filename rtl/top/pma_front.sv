@@ -117,6 +117,7 @@ module pma_front
   pma_rx_fifo u_rx_fifo (
     .rx_clk       (rx_clk),
     .rx_rst_n     (rx_rst_sync_n),
+    .rx_arst_n    (rx_rst_n),
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_sync_n),
     .write        (take),

@@ -4,6 +4,7 @@ module pma_rx_fifo
 (
   input  logic                     rx_clk,
   input  logic                     rx_rst_n,
+  input  logic                     rx_arst_n,       // receive reset pin, for ing_ready alone
   input  logic                     core_clk,
   input  logic                     core_rst_n,
 
@@ -265,9 +266,13 @@ module pma_rx_fifo
   assign committed = {1'b0, used} + (PTR_W+1)'(write) + (PTR_W+1)'(ing_ready_q);
   assign ready_d = rx_state_d == RX_RUN && committed < (PTR_W+1)'(DEPTH);
 
-  // Cleared at once by the receive reset, so this flop is kept off the scan chains.
-  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-    if (!rx_rst_n) begin
+  // Cleared at once by the receive reset pin, so this flop is kept off the scan chains. The
+  // synchronized reset holds it low for two more edges after the pin releases, so the release
+  // never meets a change of its input.
+  always_ff @(posedge rx_clk or negedge rx_arst_n) begin
+    if (!rx_arst_n) begin
+      ing_ready_q <= 1'b0;
+    end else if (!rx_rst_n) begin
       ing_ready_q <= 1'b0;
     end else begin
       ing_ready_q <= ready_d;
