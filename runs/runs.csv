@@ -38,3 +38,10 @@ top first full pass (clock tree stopped: RSZ-0060 at 8743 hold buffers),bee11a7,
 fit at the 58% outline,bee11a7,pma_fit,3_place,980,-51.8,-2578.8,-8.2,not routed,not routed,36931,5111,Fit engine: setup paths at the 58% outline
 fit one adder a stage,bee11a7,pma_fit,3_place,980,-9.2,-11.2,-7.9,not routed,not routed,36137,5189,Fit engine: setup paths at the 58% outline
 same run at 941 ps,bee11a7,pma_fit,3_place,941,-48.2,-8462.2,-7.9,not routed,not routed,36137,5189,Fit engine: setup paths at the 58% outline
+fit second full pass (placement),b3b33ee,pma_fit,3_place,980,-9.2,-11.2,-7.9,not routed,not routed,36137,5189,Fit engine: second full pass
+fit second full pass (clock tree),b3b33ee,pma_fit,4_cts,980,-13.5,-67.6,24.2,not routed,not routed,43134,5843,Fit engine: second full pass
+fit second full pass (global route),b3b33ee,pma_fit,5_1_grt,980,-34.1,-806.6,25.0,0,not routed,43586,5881,Fit engine: second full pass
+fit second full pass (final),b3b33ee,pma_fit,6_final,980,-11.3,-49.1,12.2,0,0,43586,5881,Fit engine: second full pass
+same run at 941 ps,b3b33ee,pma_fit,6_final,941,-50.3,-3750.6,12.2,0,0,43586,5881,Fit engine: second full pass
+top clock tree B (groups balanced to the latest at SS),bee11a7,pma_top,4_1_cts,980,,,-154.7,,,,,Top: clock tree attempts
+top clock tree C (partition pins on their own net; RSZ-0060 at 8876 hold buffers),bee11a7,pma_top,4_1_cts,980,,,-101.1,,,,,Top: clock tree attempts

@@ -1,16 +1,16 @@
 name,figure,value
-pma_fit,cell_area_um2,5758.94
+pma_fit,cell_area_um2,5881.16
 pma_fit,core_area_um2,8865.34
 pma_fit,die_area_um2,9299.94
 pma_fit,excepted_endpoints,0
 pma_fit,exceptions,4
-pma_fit,hold_slack_ns,0.017478
+pma_fit,hold_slack_ns,0.012734
 pma_fit,period_ns,0.98
-pma_fit,power_mw,8.46033
-pma_fit,setup_slack_ns,-0.051654
-pma_fit,synth_cells,35279
-pma_fit,timed_endpoints,19230
-pma_fit,wire_length_um,123923
+pma_fit,power_mw,8.96021
+pma_fit,setup_slack_ns,-0.011313
+pma_fit,synth_cells,36254
+pma_fit,timed_endpoints,21082
+pma_fit,wire_length_um,130816
 pma_slice,cell_area_um2,4954.84
 pma_slice,core_area_um2,17378
 pma_slice,die_area_um2,17959.1
@@ -18,7 +18,7 @@ pma_slice,excepted_endpoints,0
 pma_slice,exceptions,4
 pma_slice,hold_slack_ns,-0.00443
 pma_slice,period_ns,0.98
-pma_slice,power_mw,43.3277
+pma_slice,power_mw,43.3265
 pma_slice,setup_slack_ns,-0.063295
 pma_slice,synth_cells,29869
 pma_slice,timed_endpoints,15722

@@ -18,48 +18,49 @@ the north of the east strip, with the top's power grid over them.
 
 ## Status
 
-The RTL, testbench and flow are in place at every level, and the partitions
-have been taken through a first full pass to GDS and sign-off
-(`runs/first_full_pass.rst`): each passes every check but setup slack and the
-gate-level run from one of four random starts. The top is placed but stops in
-its clock tree. Nothing is signed off: every open item stands in
+The RTL, testbench and flow are in place at every level. Both partitions have
+been taken to GDS and run through sign-off in full: the slice in the first full
+pass (`runs/first_full_pass.rst`) and the fit engine again on its RTL with one
+adder a stage (`runs/fit_second_pass.rst`). Each passes every check but setup
+slack (slice -63.3 ps with hold -4.4 ps, fit engine -11.3 ps), both sign-off
+runs made at commit b3b33ee. The top is placed but stops in its clock tree:
+four structures have been tried, none converges in hold repair, and the cause
+is written up in `runs/top_clock_tree.rst`. So the top has no GDS and no
+sign-off, and nothing is signed off. Every open item stands in
 `signoff/pending` with its figure. RTL freeze is not declared.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core cycles per probe symbol | at most 520 | 513 | testbench run `saturation` | aaa5ac0 |
-| Context switch | at most 8 core cycles | 5 in every run | `tests/context_switch.sh` | aaa5ac0 |
-| Testbench runs | all pass | 10 of 10 | `signoff run --only bench` | aaa5ac0 |
-| Line and branch coverage | 90% | passes | `signoff run` coverage, in CI | aaa5ac0 |
-| Mutants | sign-off's bars | pass at every level; survivors written up in the verification notes | `signoff run` mutants | aaa5ac0 |
+| Core cycles per probe symbol | at most 520 | 513 | testbench run `saturation` | b3b33ee |
+| Context switch | at most 8 core cycles | 5 in every run | `tests/context_switch.sh` | b3b33ee |
+| Testbench runs | all pass | 10 of 10 | `signoff run --only bench` | b3b33ee |
+| Line and branch coverage | 90% | top 99.5% and 98.9%, slice 98.3% and 96.8%, fit engine 98.5% and 96.7% | `signoff run` coverage, in CI | b3b33ee |
+| Mutants | sign-off's bars | pass at every level (90% killed); survivors written up in the verification notes | `signoff run` mutants | b3b33ee |
 | Slice setup at 980 ps, placed | WNS no worse than -49 ps | -39.5 ps | first full pass | bee11a7 |
-| Fit engine setup at 980 ps, placed | WNS no worse than -49 ps | -9.2 ps on the 58% outline after one adder a stage (-51.8 ps in the first full pass) | `runs/fit_timing_58.rst` | the commit that adds that record |
+| Fit engine setup at 980 ps, placed | WNS no worse than -49 ps | -9.2 ps on the 58% outline after one adder a stage (-51.8 ps in the first full pass) | `runs/fit_second_pass.rst` | b3b33ee |
 | Top setup at 980 ps, placed | WNS no worse than -49 ps | -48.1 ps on the routed partitions' views (0.0 ps on placed views) | first full pass; `runs/top_first_placement.rst` | bee11a7 |
-| Slice sign-off, routed | SIGNOFF PASS | setup -63.3 ps, hold -4.4 ps, gate-level run from one random start; every other check passes | `signoff run signoff/pma_slice.toml` | aaa5ac0 |
-| Fit engine sign-off, routed (RTL before one adder a stage) | SIGNOFF PASS | setup -51.7 ps, gate-level run from one random start; every other check passes | `signoff run signoff/pma_fit.toml` | aaa5ac0 |
-| Setup at 941 ps (B0), routed | reported | slice -102.3 ps, fit engine -90.7 ps | first full pass | bee11a7 |
-| Top clock tree and routing | routed, SIGNOFF PASS | stopped in the clock tree: hold repair of scan paths between gated and free registers reached its buffer limit at -148.6 ps | `runs/first_full_pass.rst` | bee11a7 |
+| Slice sign-off, routed | SIGNOFF PASS | setup -63.3 ps, hold -4.4 ps; every other check passes, the gate-level run from all four starts | `signoff run signoff/pma_slice.toml` (layout of the first full pass) | b3b33ee |
+| Fit engine sign-off, routed | SIGNOFF PASS | setup -11.3 ps, hold +12.7 ps; every other check passes, the gate-level run from all four starts | `signoff run signoff/pma_fit.toml`, `runs/fit_second_pass.rst` | b3b33ee |
+| Setup at 941 ps (B0), routed | reported | slice -102.3 ps, fit engine -50.3 ps | first full pass, fit second pass | bee11a7, b3b33ee |
+| Top clock tree and routing | routed, SIGNOFF PASS | stopped in the clock tree in four structures; best: hold repair stops at -101.1 ps after 8,876 buffers | `runs/top_clock_tree.rst` | bee11a7 placement |
 | Slice utilization over the rows, placed | 52% | 52.0% | own utilization check, first full pass | bee11a7 |
-| Fit engine utilization over the rows, placed | 58% | 57.7% | own utilization check, first full pass | bee11a7 |
-| Static IR drop | 1% per partition, 2% top | slice and fit engine pass | `signoff run` ir | aaa5ac0 |
-| SLVT share | at most 32% (20% planned) | 0% at every level | sign-off and own check | aaa5ac0 |
-| DRC, LVS | clean | slice and fit engine clean | `signoff run` drc, lvs | aaa5ac0 |
+| Fit engine utilization over the rows, placed | 58% | 58.5% | own utilization check, fit second pass | b3b33ee |
+| Static IR drop | 1% per partition, 2% top | slice 0.68%, fit engine 0.31%; top not run | `signoff run` ir | b3b33ee |
+| SLVT share | at most 32% (20% planned) | 0% in both partitions; top not routed | sign-off and own check | b3b33ee |
+| DRC, LVS | clean | slice and fit engine clean; top not routed | `signoff run` drc, lvs | b3b33ee |
 
 Timing rests on the SRAM macros' typical-only model with a 10% derate, so it
-is an estimate. The gate-level runs fail from one of four random power-up
-states because the top's `ing_ready` flop is cleared asynchronously by the
-synchronized receive reset, and a two-state simulation that starts it at 1
-with that clear already low never clears it; silicon would. The fix (clearing
-it from the reset pin, with its own crossing entry) is the next change.
+is an estimate. The slice's RTL and layout are those of the first full pass;
+only the top's RTL, which its testbench runs include, changed since.
 
 ### Cell counts against the estimates
 
 | Level | Estimate | Synthesized | Placed |
 |---|---|---|---|
 | `pma_slice` (each) | 21,000 | 29,655 | 32,700 |
-| `pma_fit` | 20,000 | 36,605 | 36,948 |
+| `pma_fit` | 20,000 | 36,254 | 36,137 |
 | `pma_top` (own cells) | 12,000 | 26,632 | 27,499 |
-| Total | 116,000 | 181,857 | 195,247 |
+| Total | 116,000 | 181,506 | 194,436 |
 
 `NUM_SLOTS` is 6, the value in the accepted range of 6 to 12 that brings the
 total nearest 116,000 cells, since every value gives more than the estimate.
