@@ -45,3 +45,5 @@ fit second full pass (final),b3b33ee,pma_fit,6_final,980,-11.3,-49.1,12.2,0,0,43
 same run at 941 ps,b3b33ee,pma_fit,6_final,941,-50.3,-3750.6,12.2,0,0,43586,5881,Fit engine: second full pass
 top clock tree B (groups balanced to the latest at SS),bee11a7,pma_top,4_1_cts,980,,,-154.7,,,,,Top: clock tree attempts
 top clock tree C (partition pins on their own net; RSZ-0060 at 8876 hold buffers),bee11a7,pma_top,4_1_cts,980,,,-101.1,,,,,Top: clock tree attempts
+slice trial: clock groups balanced at their own roots,bee11a7,pma_slice,4_cts,980,-88.9,-2252.8,4.1,not routed,not routed,38683,4877,Slice: clock tree and repair trials
+top clock tree D (clock gates on the early net too; RSZ-0060 at 8828 hold buffers),bee11a7,pma_top,4_1_cts,980,,,-121.8,,,,,Top: clock tree attempts

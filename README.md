@@ -22,8 +22,8 @@ The RTL, testbench and flow are in place at every level. Both partitions have
 been taken to GDS and run through sign-off in full: the slice in the first full
 pass (`runs/first_full_pass.rst`) and the fit engine again on its RTL with one
 adder a stage (`runs/fit_second_pass.rst`). Each passes every check but setup
-slack (slice -63.3 ps with hold -4.4 ps, fit engine -11.3 ps), both sign-off
-runs made at commit b3b33ee. The top is placed but stops in its clock tree:
+slack (slice -63.3 ps with hold -4.4 ps, fit engine -11.3 ps): both sign-off
+runs, made at commit b3b33ee, end in SIGNOFF OPEN. The top is placed but stops in its clock tree:
 four structures have been tried, none converges in hold repair, and the cause
 is written up in `runs/top_clock_tree.rst`. So the top has no GDS and no
 sign-off, and nothing is signed off. Every open item stands in
@@ -111,6 +111,9 @@ Other targets:
 - `make <level>-check-floorplan`: the floorplan and scan targets on the placed level.
 - `make <level>-scan-shift`: flushes every chain of a level at gate level.
 - `make docs`: builds the documents into `build/doc`.
+- `scripts/record_signoff.py <level>`: copies a level's main figures from its
+  last sign-off report into `runs/signoff.csv`, which the sign-off's record
+  check compares with the next run.
 
 `build/` holds every result and is never committed.
 
