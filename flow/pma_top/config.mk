@@ -28,6 +28,17 @@ include $(PMA_LEVEL_DIR)floorplan.mk
 export PRE_TAPCELL_TCL = $(PMA_FLOW)/pma_top/m7_tracks.tcl
 export POST_PDN_TCL = $(PMA_FLOW)/pma_top/pdn_stacks.tcl
 
+# CLOCK TREE
+# The tree builder's own latency balancing is left out: post_cts.tcl feeds the partitions from
+# the clock port and balances every group of sinks at the fast corner. The stock arguments are
+# repeated, since CTS_ARGS replaces them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+export PRE_CTS_TCL = $(PMA_FLOW)/pma_top/pre_cts.tcl
+export POST_CTS_TCL = $(PMA_FLOW)/pma_top/post_cts.tcl
+# In the partitions the flow's hold read within 8 ps of sign-off's, so 10 ps of margin serves; at
+# 25 ps the top's scan paths between clock branches alone needed more buffers than the top holds.
+export HOLD_SLACK_MARGIN = 10
+
 # SCAN
 # The top's own chains take the scan ports that the partitions leave free, core_clk first.
 export PMA_SCAN_DOMAINS = core_clk $(call pma_pkg_value,TOP_CORE_CHAINS) rx_clk $(call pma_pkg_value,TOP_RX_CHAINS)

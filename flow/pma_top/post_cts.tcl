@@ -1,0 +1,298 @@
+# PARTITION CLOCK NET
+# Each clock's partition pins hang on a net of their own, driven by a buffer beside the clock
+# port and buffered along its length like the tree's long wires. Within the top's tree they were
+# clocked 400 to 500 ps after the root, and their own trees add about 300 ps more at SS.
+set block [ord::get_db_block]
+set partition_pins [dict create]
+foreach item $::pma_partition_clocks {
+  lassign $item iterm name
+  dict lappend partition_pins $name $iterm
+}
+dict for {name pins} $partition_pins {
+  set root [$block findNet $name]
+  set port [lindex [$root getBTerms] 0]
+  lassign [$port getFirstPinLocation] found x y
+  set buffer_master ""
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      set buffer_master [$inst getMaster]
+      break
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_partitions_$name]
+  set net [odb::dbNet_create $block clknet_partitions_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+if {[dict size $partition_pins] > 0} {
+  estimate_parasitics -placement
+  repair_clock_nets
+  utl::info FLW 970 "[llength $::pma_partition_clocks] partition clock pins on a net of their own"
+}
+
+
+# CLOCK GROUPS
+# Every group of sinks (a branch of a free tree, the registers behind one clock gate, the registers
+# inside one partition) is delayed at its own root, one buffer a round, until its mean arrival at
+# the fast corner is within half a buffer of the latest group of its clock as it was before. A
+# partition's arrival is its pin's plus the mean of the clock tree paths in its fast view. The fast
+# corner is used because hold binds at the partition boundaries: the partitions' trees are made of
+# buffers and shrink to about 60% from SS to FF, the top's long wires only to about 83%, and
+# balanced at SS the partition outputs missed hold at the top by 110 ps.
+proc pma_view_latency {master pin} {
+  foreach file $::env(FAST_LIB_FILES) {
+    if {[file tail $file] ne "${master}_fast.lib"} continue
+    set values {}
+    set current ""
+    set kind ""
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+        set current $name
+      } elseif {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line]} {
+        set kind tree
+      } elseif {$kind eq "tree" && [regexp {values\s*\(\s*"([-0-9.eE]+)"} $line -> value]} {
+        if {$current eq $pin} {
+          lappend values $value
+        }
+        set kind ""
+      }
+    }
+    close $channel
+    if {[llength $values] == 0} {
+      return 0.0
+    }
+    return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+  }
+  return 0.0
+}
+
+proc pma_clock_groups {block} {
+  set pins [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    dict set pins [sta::sta_to_db_pin $pin] $pin
+  }
+  foreach cell [get_cells *] {
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+      foreach pin [get_pins -of_objects $cell] {
+        dict set pins [sta::sta_to_db_pin $pin] $pin
+      }
+    }
+  }
+
+  # each sink with its group and the clock nets above it, leaf first
+  set groups [dict create]
+  set members [dict create]
+  set owners [dict create]
+  dict for {iterm pin} $pins {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set partition [$master isBlock]
+    if {!$partition && (![$master isSequential] || [string match ICG* [$master getName]])} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+    set gate ""
+    set path {}
+    while {[llength [$net getBTerms]] == 0} {
+      lappend path $net
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq ""} break
+      set cell [[$driver getMaster] getName]
+      if {[string match ICG* $cell]} {
+        if {$gate eq ""} {
+          set gate $driver
+        }
+        set input [$driver findITerm CLK]
+      } elseif {[regexp {^(BUF|HB)} $cell]} {
+        set input [$driver findITerm A]
+      } else {
+        break
+      }
+      set net [$input getNet]
+    }
+    if {[llength [$net getBTerms]] == 0} continue
+    set offset 0.0
+    if {$partition} {
+      set key [list partition [$inst getName]]
+      set offset [pma_view_latency [$master getName] [[$iterm getMTerm] getName]]
+    } elseif {$gate ne ""} {
+      set key [list gate [$gate getName]]
+    } else {
+      set key [list tree [[lindex [$net getBTerms] 0] getName]]
+    }
+    dict set groups $key clock [[lindex [$net getBTerms] 0] getName]
+    dict set groups $key offset $offset
+    dict lappend members $key [list $pin $iterm $path]
+    foreach step $path {
+      dict set owners $step $key 1
+    }
+  }
+
+  dict for {key sinks} $members {
+    dict set groups $key sinks $sinks
+  }
+  set parts [dict create]
+  set roots [dict create]
+  set loose [dict create]
+
+  # A group is delayed at the highest nets that carry its sinks alone, or at a sink itself
+  # where its leaf net is shared. A free tree is split at those nets, so that each of its
+  # branches is balanced on its own.
+  set split [dict create]
+  dict for {key group} $groups {
+    foreach sink [dict get $group sinks] {
+      lassign $sink pin iterm path
+      set top ""
+      foreach step $path {
+        if {[dict size [dict get $owners $step]] != 1} break
+        set top $step
+      }
+      set part $key
+      if {[lindex $key 0] eq "tree"} {
+        set part [list tree [expr {$top eq "" ? [[$iterm getNet] getName] : [$top getName]}]]
+      }
+      dict set split $part clock [dict get $group clock]
+      dict set split $part offset [dict get $group offset]
+      dict lappend parts $part $sink
+      if {$top eq ""} {
+        dict lappend loose $part $iterm
+      } else {
+        dict lappend roots $part $top
+      }
+    }
+  }
+  dict for {part sinks} $parts {
+    dict set split $part sinks $sinks
+    dict set split $part roots [expr {[dict exists $roots $part] ? [lsort -unique [dict get $roots $part]] : {}}]
+    dict set split $part loose [expr {[dict exists $loose $part] ? [dict get $loose $part] : {}}]
+  }
+  return $split
+}
+
+proc pma_group_arrivals {groups} {
+  sta::worst_slack_cmd max
+  set means [dict create]
+  dict for {key group} $groups {
+    set sum 0.0
+    set count 0
+    foreach sink [dict get $group sinks] {
+      set arrival [get_property [lindex $sink 0] arrival_min_rise]
+      if {![string is double -strict $arrival]} continue
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+    if {$count > 0} {
+      dict set means $key [expr {$sum / $count + [dict get $group offset]}]
+    }
+  }
+  return $means
+}
+
+# one buffer between a net and the given loads, placed at their centre
+proc pma_delay_loads {block master net loads name} {
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign [$load getAvgXY] found load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set buffer [odb::dbInst_create $block $master clkbuf_group_$name]
+  set output [odb::dbNet_create $block clknet_group_$name]
+  $output setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+}
+
+proc pma_balance_groups {block groups} {
+  set means [pma_group_arrivals $groups]
+  set buffer_master ""
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      set buffer_master [$inst getMaster]
+      break
+    }
+  }
+  set latest [dict create]
+  dict for {key mean} $means {
+    utl::info FLW 967 [format "clock group %s on %s at %.1f ps" $key [dict get $groups $key clock] $mean]
+    set clock [dict get $groups $key clock]
+    if {![dict exists $latest $clock] || $mean > [dict get $latest $clock]} {
+      dict set latest $clock $mean
+    }
+  }
+
+  set steps [dict create]
+  set added 0
+  for {set round 0} {$round < 16} {incr round} {
+    set late {}
+    dict for {key mean} $means {
+      set step [expr {[dict exists $steps $key] ? [dict get $steps $key] : 25.0}]
+      if {[dict get $latest [dict get $groups $key clock]] - $mean > $step / 2} {
+        lappend late $key
+      }
+    }
+    if {[llength $late] == 0} break
+    foreach key $late {
+      foreach root [dict get $groups $key roots] {
+        set loads {}
+        foreach iterm [$root getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+          }
+        }
+        pma_delay_loads $block $buffer_master $root $loads $added
+        incr added
+      }
+      set shared [dict create]
+      foreach iterm [dict get $groups $key loose] {
+        dict lappend shared [$iterm getNet] $iterm
+      }
+      dict for {net loads} $shared {
+        pma_delay_loads $block $buffer_master $net $loads $added
+        incr added
+      }
+    }
+    estimate_parasitics -placement
+    set later [pma_group_arrivals $groups]
+    foreach key $late {
+      dict set steps $key [expr {max([dict get $later $key] - [dict get $means $key], 5.0)}]
+    }
+    set means $later
+  }
+  dict for {key mean} $means {
+    utl::info FLW 968 [format "clock group %s on %s now at %.1f ps" $key [dict get $groups $key clock] $mean]
+  }
+  utl::info FLW 969 "$added [$buffer_master getName] added at the roots of the clock groups"
+}
+
+set groups [pma_clock_groups $block]
+pma_balance_groups $block $groups
+
+# TIMING REPAIR
+# Hold repair at the top needs more than the stock budget of buffers (20% of the instances), and
+# it stopped there in every clock structure tried.
+rename repair_timing_helper pma_stock_repair_timing_helper
+proc repair_timing_helper {args} {
+  pma_stock_repair_timing_helper -max_buffer_percent 50 {*}$args
+}
+
+source $::env(PMA_FLOW)/common/post_cts.tcl
