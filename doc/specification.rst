@@ -523,9 +523,16 @@ Clock trees
 ~~~~~~~~~~~
 
 - Each partition builds its own ``core_clk`` tree.
-- The top's tree feeds the partition clock pins, its own flops and its two
-  macros, and is balanced to the partitions' insertion delays from their timing
-  views.
+- The top's tree feeds its own flops and its two macros. The partition clock
+  pins are fed from the clock port by a buffered net of their own, because
+  within the top's tree they arrived 400 to 500 ps after the root.
+- At the top every group of sinks (a branch of the free tree, the flops behind
+  one clock gate, the flops inside one partition) is delayed at its own root
+  until its mean arrival at the fast corner matches the latest group's. A
+  partition's arrival is its pin's plus the mean clock tree path of its fast
+  timing view. The fast corner is used because the partitions' trees are made
+  of buffers and shrink more from the slow to the fast corner than the top's
+  long wires, so that hold at the partition outputs binds there.
 - Macro clock pins are taken off the tree before clock tree synthesis and hung
   on the register tree after, so the macros are not clocked early on a tree of
   their own.

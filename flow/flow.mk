@@ -5,6 +5,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS ?= 4
+# The top routes on eight threads. Results repeat only at a fixed count, so each level keeps its own.
+FLOW_THREADS_pma_top ?= 8
 FLOW_BUILD := $(CURDIR)/build
 FLOW_LEVELS := pma_slice pma_fit pma_top
 FLOW_B0_PERIOD := 941
@@ -28,7 +30,7 @@ flow_args = DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   $(if $($(1)_VERILOG),VERILOG_FILES="$(abspath $($(1)_VERILOG))") \
   $(if $($(1)_SDC),PMA_COMMITTED_SDC="$(abspath $($(1)_SDC))") $($(1)_FLOW_ARGS)
 orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile $(call flow_args,$(1)) \
-  NUM_CORES=$(FLOW_THREADS)
+  NUM_CORES=$(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS))
 orfs_run = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/$(2).tcl RUN_LOG_NAME_STEM=$(2)
 
 # STAGE INPUTS

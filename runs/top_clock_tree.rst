@@ -1,12 +1,13 @@
 Top: clock tree attempts
 ========================
 
-The top's clock tree step stops in hold repair. After the first full pass
-three more structures were tried on the same placed top (the partitions' views
-of the first full pass, database ``3_place.odb`` of commit bee11a7), each from
-a scratch copy of the tree hooks with the committed flow otherwise, at four
-threads. None completes, so the committed flow is unchanged and the top has no
-clock tree yet. The hooks of these attempts are not in the repository.
+The top's clock tree step stopped in hold repair in the first full pass. Six
+more structures were tried on the same placed top (database ``3_place.odb`` of
+commit bee11a7, on the partitions' views of the first full pass), each from a
+scratch copy of the tree hooks with the committed flow otherwise, at four
+threads. The last of them (G) completes and is now the top's flow (commit
+3aa8cc5): it leaves hold misses for the later repairs, but the top can be
+routed. The hooks of A to F are not in the repository.
 
 Runs
 ----
@@ -41,7 +42,34 @@ Runs
      - RSZ-0060 after 8,828 buffers, worst -121.8 ps at
        ``u_formatter.skid_valid_q/SI``, hold TNS -110.7 ns (C: -46.2 ns)
 
-The database of C was written just before repair and timed at the fast
+Three more steps followed from the diagnosis below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Insertion at FF before repair
+     - Hold repair
+   * - E. C balanced at the fast corner (a partition's arrival from its fast
+       view)
+     - groups 469 to 480 ps
+     - RSZ-0060 after 8,981 buffers, worst -143.9 ps at
+       ``u_formatter.in_first_q/D``, 13,321 endpoints at the start
+   * - F. E with each branch of the free tree balanced on its own, since a
+       branch's own spread (150 to 400 ps at FF) had stayed
+     - 122 groups within 11 ps of each other, 1,273 buffers
+     - 13,503 endpoints at the start; stopped
+   * - G. F with 10 ps of hold margin (was 25) and half the instances as the
+       buffer budget (was a fifth)
+     - as F
+     - completes with 10,694 buffers; RSZ-0064 leaves hold -64.8 ps at FF and
+       -94.7 ps at SS, setup -75.3 ps on the measurement controller's clock
+       gate enables
+
+In G the partition outputs meet hold at FF, but at SS the partitions' trees are
+relatively later, so the paths into them miss hold there, and the scan paths
+between branches each lose the 5% derate of their own balancing buffers. The
+database of C was written just before repair and timed at the fast
 corner. The partition-to-top path that repair could not mend reads:
 
 ::
@@ -70,11 +98,10 @@ Diagnosis
 Next
 ----
 
-The top needs a designed clock structure rather than a balanced stock tree: a
-trunk from a root near the die's centre along the channel between the slice
-column and the east strip, with the formatter's gates near the trunk, and the
-partition boundaries balanced at the fast corner, where hold binds. The
-registered boundary paths have several hundred picoseconds of setup margin at
-SS. The slice's own insertion (its result datapath's single gate drives 2,482
-registers through a subtree about 250 ps deep) is the other half of the gap.
-The top therefore has no routed database, GDS or sign-off in this pass.
+G is a structure that completes, not one that closes. The top still needs a
+designed clock structure: a trunk from a root near the die's centre along the
+channel between the slice column and the east strip, with the formatter's
+gates near the trunk and the balancing buffers shared rather than one chain
+per branch. The slice's own insertion (its result datapath's single gate
+drives 2,482 registers through a subtree about 250 ps deep) is the other half
+of the gap, since the difference in scaling between the corners grows with it.
