@@ -38,6 +38,7 @@ export POST_CTS_TCL = $(PMA_FLOW)/pma_top/post_cts.tcl
 # In the partitions the flow's hold read within 8 ps of sign-off's, so 10 ps of margin serves; at
 # 25 ps the top's scan paths between clock branches alone needed more buffers than the top holds.
 export HOLD_SLACK_MARGIN = 10
+export PRE_GLOBAL_ROUTE_TCL = $(PMA_FLOW)/pma_top/repair_budget.tcl
 
 # SCAN
 # The top's own chains take the scan ports that the partitions leave free, core_clk first.

@@ -287,12 +287,6 @@ proc pma_balance_groups {block groups} {
 set groups [pma_clock_groups $block]
 pma_balance_groups $block $groups
 
-# TIMING REPAIR
-# Hold repair at the top needs more than the stock budget of buffers (20% of the instances), and
-# it stopped there in every clock structure tried.
-rename repair_timing_helper pma_stock_repair_timing_helper
-proc repair_timing_helper {args} {
-  pma_stock_repair_timing_helper -max_buffer_percent 50 {*}$args
-}
+source $::env(PMA_FLOW)/pma_top/repair_budget.tcl
 
 source $::env(PMA_FLOW)/common/post_cts.tcl
