@@ -47,3 +47,7 @@ top clock tree B (groups balanced to the latest at SS),bee11a7,pma_top,4_1_cts,9
 top clock tree C (partition pins on their own net; RSZ-0060 at 8876 hold buffers),bee11a7,pma_top,4_1_cts,980,,,-101.1,,,,,Top: clock tree attempts
 slice trial: clock groups balanced at their own roots,bee11a7,pma_slice,4_cts,980,-88.9,-2252.8,4.1,not routed,not routed,38683,4877,Slice: clock tree and repair trials
 top clock tree D (clock gates on the early net too; RSZ-0060 at 8828 hold buffers),bee11a7,pma_top,4_1_cts,980,,,-121.8,,,,,Top: clock tree attempts
+top first route (placement),ec8bd05,pma_top,3_place,980,-49.3,-88.7,-39.2,not routed,not routed,27781,5735,Top: first route
+top first route (clock tree),ec8bd05,pma_top,4_cts,980,-45.2,-433.3,-70.1,not routed,not routed,42114,7860,Top: first route
+top first route (global route),ec8bd05,pma_top,5_1_grt,980,-81.6,-1076.9,-73.2,0,not routed,42114,7860,Top: first route
+same run at 941 ps,ec8bd05,pma_top,5_1_grt,941,-107.9,-4447.4,-73.2,0,not routed,42114,7860,Top: first route

@@ -12,21 +12,24 @@ Revision B0 is to be made by timing ECO rounds on the A0 databases at 941 ps.
 
 ![Placed top](runs/pma_top_place.png)
 
-The picture is the placed `pma_top` (255.5 x 633.2 um): the west strip with
-the context and mask macros, the column of four slices, and the fit engine at
-the north of the east strip, with the top's power grid over them.
+The picture is the placed `pma_top` of the top's first route run (commit
+ec8bd05, die 252.9 x 633.2 um): the west strip with the context and mask
+macros, the column of four slices, and the fit engine at the north of the east
+strip, with the top's power grid over them.
 
 ## Status
 
 The RTL, testbench and flow are in place at every level. Both partitions have
 been taken to GDS and run through sign-off in full: the slice in the first full
-pass (`runs/first_full_pass.rst`) and the fit engine again on its RTL with one
-adder a stage (`runs/fit_second_pass.rst`). Each passes every check but setup
-slack (slice -63.3 ps with hold -4.4 ps, fit engine -11.3 ps): both sign-off
-runs, made at commit b3b33ee, end in SIGNOFF OPEN. The top is placed but stops in its clock tree:
-four structures have been tried, none converges in hold repair, and the cause
-is written up in `runs/top_clock_tree.rst`. So the top has no GDS and no
-sign-off, and nothing is signed off. Every open item stands in
+pass (`runs/first_full_pass.rst`, rebuilt from its committed flow in this pass
+with the same layout) and the fit engine on its RTL with one adder a stage
+(`runs/fit_second_pass.rst`). Each ends in SIGNOFF OPEN on setup slack alone
+(slice -63.3 ps with hold -4.4 ps, fit engine -11.3 ps). The top's clock tree
+now completes with a structure of its own (`runs/top_clock_tree.rst`) but
+leaves hold misses of up to 90 ps, and the top has been placed and globally
+routed without overflow (`runs/pma_top_first_route.rst`); its detailed route
+had not finished at this commit. The top has not been run
+through sign-off, so nothing is signed off. Every open item stands in
 `signoff/pending` with its figure. RTL freeze is not declared.
 
 | Target | Limit | Measured | Run | Commit |
@@ -38,11 +41,12 @@ sign-off, and nothing is signed off. Every open item stands in
 | Mutants | sign-off's bars | pass at every level (90% killed); survivors written up in the verification notes | `signoff run` mutants | b3b33ee |
 | Slice setup at 980 ps, placed | WNS no worse than -49 ps | -39.5 ps | first full pass | bee11a7 |
 | Fit engine setup at 980 ps, placed | WNS no worse than -49 ps | -9.2 ps on the 58% outline after one adder a stage (-51.8 ps in the first full pass) | `runs/fit_second_pass.rst` | b3b33ee |
-| Top setup at 980 ps, placed | WNS no worse than -49 ps | -48.1 ps on the routed partitions' views (0.0 ps on placed views) | first full pass; `runs/top_first_placement.rst` | bee11a7 |
-| Slice sign-off, routed | SIGNOFF PASS | setup -63.3 ps, hold -4.4 ps; every other check passes, the gate-level run from all four starts | `signoff run signoff/pma_slice.toml` (layout of the first full pass) | b3b33ee |
-| Fit engine sign-off, routed | SIGNOFF PASS | setup -11.3 ps, hold +12.7 ps; every other check passes, the gate-level run from all four starts | `signoff run signoff/pma_fit.toml`, `runs/fit_second_pass.rst` | b3b33ee |
-| Setup at 941 ps (B0), routed | reported | slice -102.3 ps, fit engine -50.3 ps | first full pass, fit second pass | bee11a7, b3b33ee |
-| Top clock tree and routing | routed, SIGNOFF PASS | stopped in the clock tree in four structures; best: hold repair stops at -101.1 ps after 8,876 buffers | `runs/top_clock_tree.rst` | bee11a7 placement |
+| Top setup at 980 ps, placed | WNS no worse than -49 ps | -49.3 ps on the routed partitions' views | `runs/pma_top_first_route.rst` | ec8bd05 |
+| Slice sign-off, routed | SIGNOFF PASS | SIGNOFF OPEN: setup -63.3 ps, hold -4.4 ps; every other check passes, the gate-level run from all four starts | `signoff run signoff/pma_slice.toml` on the rebuilt slice | ec8bd05 |
+| Fit engine sign-off, routed | SIGNOFF PASS | SIGNOFF OPEN: setup -11.3 ps, hold +12.7 ps; every other check passes, the gate-level run from all four starts | `signoff run signoff/pma_fit.toml`, `runs/fit_second_pass.rst` | b3b33ee |
+| Setup at 941 ps (B0), routed | reported | slice -102.3 ps, fit engine -50.3 ps, top -107.9 ps after global route | first full pass, fit second pass, top first route | bee11a7, b3b33ee, ec8bd05 |
+| Top setup at 980 ps | SIGNOFF PASS | -81.6 ps after global route, hold -73.2 ps at FF and -90.3 ps at SS; not routed in detail at this commit | `runs/pma_top_first_route.rst` | ec8bd05 |
+| Top clock tree | balanced, hold met | completes; hold -70.1 ps at FF and -87.6 ps at SS after 10,911 hold buffers | `runs/top_clock_tree.rst`, `runs/pma_top_first_route.rst` | ec8bd05 |
 | Slice utilization over the rows, placed | 52% | 52.0% | own utilization check, first full pass | bee11a7 |
 | Fit engine utilization over the rows, placed | 58% | 58.5% | own utilization check, fit second pass | b3b33ee |
 | Static IR drop | 1% per partition, 2% top | slice 0.68%, fit engine 0.31%; top not run | `signoff run` ir | b3b33ee |
@@ -51,7 +55,9 @@ sign-off, and nothing is signed off. Every open item stands in
 
 Timing rests on the SRAM macros' typical-only model with a 10% derate, so it
 is an estimate. The slice's RTL and layout are those of the first full pass;
-only the top's RTL, which its testbench runs include, changed since.
+only the top's RTL, which its testbench runs include, changed since. The
+partitions are built on four threads and the top on eight; a level's results
+repeat only at its own count.
 
 ### Cell counts against the estimates
 
