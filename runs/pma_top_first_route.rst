@@ -58,5 +58,8 @@ balanced tree, has that much less of the cycle.
 Detailed route
 --------------
 
-The router's passes left 16,172, 2,209 and 1,473 violations; it had not
-finished at this commit.
+The router's passes left 16,172, 2,209, 1,473 and 77 violations, and then
+stayed between 41 and 52 through its 17th pass, where this record was written
+with the router still running. So the top has no final database, GDS or
+extracted timing from this run, and the figures above are the last it gave.
+The places of the last 41 violations were not read.

@@ -28,7 +28,7 @@ with the same layout) and the fit engine on its RTL with one adder a stage
 now completes with a structure of its own (`runs/top_clock_tree.rst`) but
 leaves hold misses of up to 90 ps, and the top has been placed and globally
 routed without overflow (`runs/pma_top_first_route.rst`); its detailed route
-had not finished at this commit. The top has not been run
+stood at 41 violations after 17 passes and had not finished at this commit. The top has not been run
 through sign-off, so nothing is signed off. Every open item stands in
 `signoff/pending` with its figure. RTL freeze is not declared.
 
