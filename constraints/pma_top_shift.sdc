@@ -30,6 +30,12 @@ set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk rx_clk}
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
+# PARTITION PINS
+# The partitions' timing views are written for a sharp input edge and set no slew limit on their
+# pins, so nothing else holds the top's long nets into them to the library's 320 ps. Set on the
+# design, the limit reaches those pins too.
+set_max_transition 320 [current_design]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]

@@ -640,15 +640,27 @@ Closure after routing
 ~~~~~~~~~~~~~~~~~~~~~
 
 The top's route stage ends with an ECO on the routed database, in the detailed
-router's own session: with parasitics extracted from the routed wires at both
-corners, long wires over the slew limit are buffered, setup is repaired by
-sizing, threshold and pin swaps only (which keep every net's wires), and hold
-by buffers, to the flow's margins; the new cells are legalized, and only the
-changed nets are routed again. Timed on the global route's estimates, the top
-met hold after the tree and after global route, and missed it by 43 ps at the
-fast corner after extraction, on the slices' result outputs into the
-formatter. The database before the ECO is kept, and the stage's log gives
-setup, hold and the cell count before and after it.
+router's own session. The routed database is written first and extracted by a
+second openroad process, because extraction drops the router's patches from the
+database that it runs on, and the session reads only the resulting SPEF at both
+corners. Long wires are then buffered to 20% under the slew limit, setup is
+repaired by sizing, threshold and pin swaps only (which keep every net's wires),
+and hold by buffers, to the flow's margins. The new cells are legalized and
+only the changed nets are routed again. The repair times its new buffers' nets
+with no wire, so the result is extracted again in the same way, and a second
+round repairs hold alone if it still misses. Timed on the global route's
+estimates, the top met hold after the tree and after global route, and missed
+it by 43 ps at the fast corner after extraction, on the slices' result outputs
+into the formatter. The database before the ECO is kept, and the stage's log
+gives setup, hold and the cell count before the ECO and after each round.
+
+The partitions' timing views are written for a sharp input edge, with a scalar
+setup and hold at each input, and set no slew limit on their pins. The top's
+constraints therefore set the library's 320 ps limit on the whole design, so
+that the flow buffers the long nets into the partitions and sign-off judges
+them. Without it, single buffers drove nets of about 60 fF into the fit engine
+with 1 ns edges, which the top's own timing did not see and the flat timing
+across the levels showed as a setup miss of 102 ps.
 
 The cell ceilings of the sign-off limits are twice each level's estimate,
 because synthesis settings alone move the count by half. The planned size is
