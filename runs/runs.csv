@@ -72,3 +72,10 @@ top third full pass (global route),639c9b9,pma_top,5_1_grt,980,0.0,0,2.5,0,not r
 top third full pass (route before ECO),639c9b9,pma_top,5_2_route,980,4.3,0,-35.6,0,0 router,34660,7083,Top: third full pass
 top third full pass (final after ECO),639c9b9,pma_top,6_final,980,13.8,0,-2.6,0,0 router,35041,7111,Top: third full pass
 same run at 941 ps,639c9b9,pma_top,6_final,941,-25.2,-273.9,-2.6,0,as above,35041,7111,Top: third full pass
+top third pass route stage with the ECO extracted apart (after its two rounds),639c9b9 with the ECO of 2435c1e,pma_top,5_2_route,980,3.9,0,-1.6,0,0 router; sign-off routing and LVS clean,35077,7115,Top: fourth full pass
+top fourth full pass (placed),2435c1e,pma_top,3_place,980,0.0,0,-39.4,not routed,not routed,28041,5745,Top: fourth full pass
+top fourth full pass (global route),2435c1e,pma_top,5_1_grt,980,-4.5,-18.3,9.5,0,not routed,35617,7117,Top: fourth full pass
+top fourth full pass (route before ECO),2435c1e,pma_top,5_2_route,980,7.5,0,-10.4,0,0 router,35617,7117,Top: fourth full pass
+top fourth full pass (final after ECO),2435c1e,pma_top,6_final,980,-1.5,-1.5,3.0,0,0 router,35759,7129,Top: fourth full pass
+same run at 941 ps,2435c1e,pma_top,6_final,941,-25.5,-1055.7,3.0,0,as above,35759,7129,Top: fourth full pass
+top fourth full pass sign-off,2435c1e,pma_top,signoff,980,9.5,0,3.0,0,0 judged on 333 of 1664 windows,35759,7129,Top: fourth full pass

@@ -12,8 +12,8 @@ Revision B0 is to be made by timing ECO rounds on the A0 databases at 941 ps.
 
 ![Routed top](runs/pma_top_final.png)
 
-The picture is the routed `pma_top` of its third full pass (built with the
-flow of commit 639c9b9, die 252.9 x 633.2 um): the west strip with the context
+The picture is the routed `pma_top` of its fourth full pass (built with the
+flow of commit 2435c1e, die 252.9 x 633.2 um): the west strip with the context
 and mask macros, the column of four slices, and the fit engine at the north of
 the east strip, drawn from their abstracts, with the top's power grid and its
 M3 wiring in the strips and channels.
@@ -28,25 +28,25 @@ stands in `signoff/pending` with its figure.
   Three different attempts at its setup are recorded in
   `runs/slice_tree_trials.rst`; none is in the flow, and the miss stays open.
 - Fit engine (`runs/fit_second_pass.rst`): setup -11.3 ps.
-- Top, third full pass (`runs/top_third_pass.rst`; flow of commit 639c9b9:
-  the common clock delay as one chain at the tree's root, and an ECO at the
-  end of the route stage): setup met, hold -2.6 ps at FF on 2 endpoints
-  (-43.2 ps on 71 in the second pass), port register skew now within its
-  limit, 12 pins over the slew limit, static drop 4.56% (VDD) and 3.83% (VSS)
-  at the partitions' own nodes and 2.69% / 3.39% at the top's own cells
-  against 2%. The ECO broke the routing: sign-off finds 3,840 router-rule
-  markers and 7 M2 wires missing from the GDS, which the second pass did not
-  have; the ECO extracts parasitics after its second detailed route in the
-  router's session, which drops the router's patches. That is not fixed yet.
+- Top, fourth full pass (`runs/top_fourth_pass.rst`; flow of commit 2435c1e:
+  the ECO at the end of the route stage now extracts its database in a second
+  process, and the top's constraints hold the nets into the partitions to the
+  slew limit): routing and LVS clean again, setup +9.5 ps and hold +3.0 ps in
+  sign-off at every corner and mode. Open: port register skew of `core_clk`
+  (115.9 ps against 49 ps, met in the third pass), 3 output ports over the
+  slew limit, static drop 2.19% on VSS at the clock balancing buffers against
+  2% (VDD 1.69%), and the partitions. DRC finds no marker in the rules that sign-off judges
+  (on 333 of the die's 1,664 windows, which it draws).
   Gate-level simulation, equivalence, crossings, coverage, mutants and the
-  other checks pass. DRC finds no marker left on the grid's V8 and M8 (the grid fix holds) and 30,765 signal-rule markers from the same damage.
-  The second pass's records stay in `runs/pma_top_first_route.rst` and
-  `runs/top_scan_order.rst`.
-- Our own checks on the three routed levels (top of the third pass):
+  other checks pass. The third pass's record stays in
+  `runs/top_third_pass.rst`.
+- Our own checks on the three routed levels (top of the fourth pass):
   channels, reserved M7 tracks, SLVT share, utilization, clock propagation
   and the scan flush of all 33 top chains (29,636 flops) pass; the timing
-  across the levels fails (setup -102.3 ps, hold -24.8 ps at FF; -61.0 and
-  -54.5 ps in the second pass), not yet read path by path.
+  across the levels fails: setup -61.0 ps at SS, worst on the slices' own
+  path, and hold -10.1 ps at FF in func on the top's own flops (-102.3 ps and
+  -24.8 ps in the third pass, where the top drove the fit engine's inputs
+  with 1 ns edges).
 
 RTL freeze is declared at this commit: from here on an RTL change needs a
 reason from a report, a review or a failing test. The outlines are frozen with
@@ -58,8 +58,8 @@ it (specification, section "Outlines at RTL freeze"):
 | `pma_fit` | 69.444 x 133.920 | 67.284 x 131.760 | 9,300 |
 | `pma_top` | 252.936 x 633.150 | 250.776 x 632.070 | 160,146 |
 
-The top's figures come from its third full pass, built with the flow of
-commit 639c9b9 at eight threads and signed off with the configuration of that
+The top's figures come from its fourth full pass, built with the flow of
+commit 2435c1e at eight threads and signed off with the configuration of that
 commit.
 
 | Target | Limit | Measured | Run | Commit |
@@ -71,18 +71,18 @@ commit.
 | Mutants | sign-off's bars | pass at every level (90% killed); survivors written up in the verification notes | `signoff run` mutants | b3b33ee |
 | Slice sign-off, routed | SIGNOFF PASS | SIGNOFF OPEN: setup -63.3 ps, hold -4.4 ps; every other check passes | `signoff run signoff/pma_slice.toml` on the rebuilt slice | ec8bd05 |
 | Fit engine sign-off, routed | SIGNOFF PASS | SIGNOFF OPEN: setup -11.3 ps, hold +12.7 ps; every other check passes | `signoff run signoff/pma_fit.toml`, `runs/fit_second_pass.rst` | b3b33ee |
-| Top sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL: routing (3,840 router-rule markers) and LVS (7 wires missing from the GDS) from the ECO's in-session extraction; open: hold -2.6 ps at FF on 2 endpoints, slew on 12 pins, IR, partitions; setup met, port skew met | `signoff run signoff/pma_top.toml --record`, `runs/top_third_pass.rst` | 639c9b9 |
-| Top clock tree | balanced, hold met | met after the tree (+9.3 ps at FF) and global route (+2.5 ps); -35.6 ps after routing, -2.6 ps after the ECO; 6 + 792 balancing buffers (1,306 before) | `runs/top_third_pass.rst` | 639c9b9 |
-| Setup at 941 ps (B0), routed | reported | slice -102.3 ps, fit engine -50.3 ps, top -25.2 ps | first full pass, fit second pass, top third full pass | bee11a7, b3b33ee, 639c9b9 |
-| Timing across the levels | met in both modes | setup -102.3 ps, hold -24.8 ps at FF | `make signoff-checks` | 639c9b9 |
+| Top sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL only on pending rows that no longer fail (routing, LVS, slack, now removed) and on port register skew (115.9 ps against 49 ps); open: slew at 3 output ports, IR on VSS, partitions; setup +9.5 ps, hold +3.0 ps | `signoff run signoff/pma_top.toml --record`, `runs/top_fourth_pass.rst` | 2435c1e |
+| Top clock tree | balanced, hold met | hold +9.5 ps at FF after the tree and global route, -10.4 ps after routing, +3.0 ps after the ECO; 5 + 670 balancing buffers; port register skew 115.9 ps at SS, over its limit | `runs/top_fourth_pass.rst` | 2435c1e |
+| Setup at 941 ps (B0), routed | reported | slice -102.3 ps, fit engine -50.3 ps, top -25.5 ps | first full pass, fit second pass, top fourth full pass | bee11a7, b3b33ee, 2435c1e |
+| Timing across the levels | met in both modes | setup -61.0 ps (the slices' own path), hold -10.1 ps at FF | `make signoff-checks` | 2435c1e |
 | Slice utilization over the rows, placed | 52% | 52.0% | own utilization check | bee11a7 |
 | Fit engine utilization over the rows, placed | 58% | 58.5% | own utilization check | b3b33ee |
-| Channels between partitions | at most 12 um | 11.83 to 11.96 um | own channel check on the routed top | 639c9b9 |
-| Reserved M7 tracks | no top shape | none on 1,318 reserved tracks | own check on the routed top | 639c9b9 |
-| Static IR drop | 1% per partition, 2% top | slice 0.68%, fit engine 0.31%, top 4.56% at a partition node, 3.39% at its own cells | `signoff run` ir | b3b33ee, 639c9b9 |
-| SLVT share | at most 32% (20% planned) | 0% at every level | own check | 639c9b9 |
-| Scan chains | every chain flushes | 33 top chains, 29,636 flops, at the routed netlists | `make pma_top-scan-shift SCAN_SOURCE=6_final` | 639c9b9 |
-| DRC, LVS | clean | slice and fit engine clean; top: grid clean, 30,765 signal-rule markers and 7 wires missing from the GDS after the ECO | `signoff run` drc, lvs | b3b33ee, 639c9b9 |
+| Channels between partitions | at most 12 um | 11.83 to 11.96 um | own channel check on the routed top | 2435c1e |
+| Reserved M7 tracks | no top shape | none on 1,318 reserved tracks | own check on the routed top | 2435c1e |
+| Static IR drop | 1% per partition, 2% top | slice 0.68%, fit engine 0.31%, top 2.19% on VSS at its balancing buffers, 1.69% on VDD | `signoff run` ir | b3b33ee, 2435c1e |
+| SLVT share | at most 32% (20% planned) | 0% at every level | own check | 2435c1e |
+| Scan chains | every chain flushes | 33 top chains, 29,636 flops, at the routed netlists | `make pma_top-scan-shift SCAN_SOURCE=6_final` | 2435c1e |
+| DRC, LVS | clean | slice and fit engine clean; top: LVS clean, DRC clean in the judged rules on 333 of 1,664 windows | `signoff run` drc, lvs | b3b33ee, 2435c1e |
 
 Timing rests on the SRAM macros' typical-only model with a 10% derate, so it
 is an estimate. The slice's RTL and layout are those of the first full pass;
@@ -96,8 +96,8 @@ repeat only at its own count.
 |---|---|---|---|
 | `pma_slice` (each) | 21,000 | 29,655 | 32,700 |
 | `pma_fit` | 20,000 | 36,254 | 36,137 |
-| `pma_top` (own cells) | 12,000 | 26,722 | 27,740 |
-| Total | 116,000 | 181,596 | 194,677 |
+| `pma_top` (own cells) | 12,000 | 26,722 | 28,041 |
+| Total | 116,000 | 181,596 | 194,978 |
 
 `NUM_SLOTS` is 6, the value in the accepted range of 6 to 12 that brings the
 total nearest 116,000 cells, since every value gives more than the estimate.
@@ -141,9 +141,8 @@ Other targets:
   each redone only when the content of its inputs changed; `make
   <level>-outline` prints the outline that the placed area asks for. The
   top's route stage ends with an ECO on the routed database
-  (`flow/common/route_eco.tcl`; its log lines `ECO before` and `ECO after`);
-  as built at commit 639c9b9 it damages the routing (see Status), so the top
-  is not yet clean with it.
+  (`flow/common/route_eco.tcl`; its log lines `ECO before`, `ECO first` and,
+  where hold still misses after one round, `ECO second`).
 - `make signoff`: every level to GDS, `signoff run` on each level into
   `build/signoff/<level>`, then `make signoff-checks`, the project's own checks
   (timing across the levels, clock tree, utilization, channels, SLVT share,
