@@ -131,7 +131,9 @@ mode). Those rows are removed. New or changed misses:
   34 of 147 port registers over, the latest ``u_formatter.res_tvalid`` at
   866 ps against a mean of 750 ps. It was within the limit in the third
   pass. The top's own registers span 687.7 to 866.0 ps at SS (own clock tree
-  check). Not yet traced to the balance.
+  check). At the tree step the balance left every group of ``core_clk``
+  between 466 and 479 ps (the step's own timing, wires estimated from
+  placement), so the spread comes later; it has not been traced yet.
 - electrical: 3 pins over 320 ps at SS, the output ports ``scan_out[28]``
   (367.6 ps) and ``scan_out[29]``, and a third; 12 in the third pass, and 250
   on the top built without the new limit.
