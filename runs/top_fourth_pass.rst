@@ -133,7 +133,12 @@ mode). Those rows are removed. New or changed misses:
   pass. The top's own registers span 687.7 to 866.0 ps at SS (own clock tree
   check). At the tree step the balance left every group of ``core_clk``
   between 466 and 479 ps (the step's own timing, wires estimated from
-  placement), so the spread comes later; it has not been traced yet.
+  placement), so the spread comes later. The latest port register's clock
+  path, read in a session of our own on sign-off's SS parasitics, has a
+  BUFx24 that a repair put on a long clock net after the tree
+  (``wire9868``, 139.1 ps at SS), and the tree step's database has 10 such
+  buffers on clock nets (6 in the third pass). That is the lead; it has not
+  been traced further.
 - electrical: 3 pins over 320 ps at SS, the output ports ``scan_out[28]``
   (367.6 ps) and ``scan_out[29]``, and a third; 12 in the third pass, and 250
   on the top built without the new limit.
