@@ -135,7 +135,7 @@ mode). Those rows are removed. New or changed misses:
   between 466 and 479 ps (the step's own timing, wires estimated from
   placement), so the spread comes later. The latest port register's clock
   path, read in a session of our own on sign-off's SS parasitics, has a
-  BUFx24 that a repair put on a long clock net after the tree
+  BUFx24 that a repair put on a long clock net in the tree stage
   (``wire9868``, 139.1 ps at SS), and the tree step's database has 10 such
   buffers on clock nets (6 in the third pass). That is the lead; it has not
   been traced further.
