@@ -589,8 +589,19 @@ Clock trees
   of buffers and shrink more from the slow to the fast corner than the top's
   long wires, so that hold at the partition outputs binds there. A clock
   gate's group is delayed at the gate's clock pin, so that its enable keeps
-  the time of its flops. The delay buffers are legalized in every round before
-  the groups are measured again.
+  the time of its flops. The late gates on one leaf net share one delay buffer
+  a round: with a chain for each gate, the eight gates of the response queue
+  stood on one spot with 65 buffers within 10 um, the top's worst static drop.
+  The delay buffers are legalized in every round before the groups are
+  measured again.
+- At the top, every register on a port path is then held near its clock's
+  mean arrival at both corners, as sign-off measures it. A late one moves to
+  the nearest leaf net behind the same clock gate whose flops arrive near the
+  mean, and an early one gets a tree buffer ahead of it. The groups are
+  balanced on their means at the fast corner only, and in the fourth full pass
+  34 result flops behind a repair buffer on one long branch arrived 116 ps
+  after the mean at the slow corner. The route stage's ECO checks the port
+  registers once more on its extraction.
 - Macro clock pins are taken off the tree before clock tree synthesis and hung
   on the register tree after, so the macros are not clocked early on a tree of
   their own.
@@ -608,7 +619,10 @@ the clock tree is built: the flops behind one clock gate stay together, those
 on one leaf net of the tree follow each other, and each step goes to the
 nearest flop still free. A chain keeps its flops and its ports. Stitched only
 by location, the top's chains crossed between clock groups at nearly every
-step, and 4,700 shift paths missed hold. Synchronizer flops are kept off the chains,
+step, and 4,700 shift paths missed hold. Each partition chain's ``scan_out`` port at the top is
+driven through a buffer placed beside the partition's pin, because the
+partition pin alone drove the wire to the die edge past the slew limit.
+Synchronizer flops are kept off the chains,
 and no chain ends on the first stage of a synchronizer. Clock gates are ICG
 cells behind ``pma_clock_gate``, with the test enable on ``test_mode`` or
 ``scan_en``. They gate the FIFO entries, the slice result datapath, the fit

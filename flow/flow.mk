@@ -130,7 +130,7 @@ flow-run-$(1)-route:
 	@$$(call flow_report,$(1),5_1_grt)
 	$$(call orfs,$(1)) $(if $(filter $(1),$(FLOW_ECO_LEVELS)),POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/common/route_eco.tcl \
 	  PMA_ECO_HOLD_MARGIN='$$$$(HOLD_SLACK_MARGIN)' PMA_ECO_SETUP_MARGIN='$$$$(SETUP_SLACK_MARGIN)' PMA_ECO_SLEW_MARGIN=20 \
-	  PMA_ECO_DONT_USE="$(FLOW_DONT_USE)") do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  PMA_ECO_DONT_USE="$(FLOW_DONT_USE)" PMA_ECO_PORT_TCL=$(wildcard $(CURDIR)/flow/$(1)/port_registers.tcl)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@grep -h "Number of violations" $(FLOW_BUILD)/$(1)/logs/5_2_route.log | tail -1 | sed 's/.*= *\([0-9]*\).*/ROUTE drc \1/'
 	@$(if $(filter $(1),$(FLOW_ECO_LEVELS)),grep -h "^ECO " $(FLOW_BUILD)/$(1)/logs/5_2_route.log && \
 	  grep -q "^ECO DONE" $(FLOW_BUILD)/$(1)/logs/5_2_route.log,true)

@@ -92,6 +92,12 @@ proc pma_route_eco {database hold_margin setup_margin slew_margin} {
 
   # FIRST ROUND
   global_route -start_incremental
+  # A level that keeps its port registers near the clock's mean (PMA_ECO_PORT_TCL) checks them
+  # again on the extraction, since the tree's long wires read slower routed than estimated.
+  if {[env_var_exists_and_non_empty PMA_ECO_PORT_TCL]} {
+    source $::env(PMA_ECO_PORT_TCL)
+    pma_port_registers_eco "ECO before" 30e-12 1
+  }
   # Slew and capacitance first, by buffers on the long wires, with a margin because sign-off's
   # slow extraction reads up to 15% more slew on long nets than the flow's (third full pass).
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
@@ -112,6 +118,9 @@ proc pma_route_eco {database hold_margin setup_margin slew_margin} {
   write_db $round_database
   pma_eco_extract $round_database first
   pma_eco_report first
+  if {[env_var_exists_and_non_empty PMA_ECO_PORT_TCL]} {
+    pma_port_registers_eco "ECO first" 30e-12 0
+  }
 
   # SECOND ROUND
   # The repair times the nets of its new buffers with no wire (EST-0027), so hold can still miss

@@ -523,6 +523,12 @@ proc pma_balance_groups {block groups} {
       }
     }
     if {[llength $late] == 0} break
+
+    # The late groups' loads on one shared net, such as the clock pins of the gates on one leaf,
+    # share one buffer a round. Each gate had a chain of its own, and the eight chains of the
+    # response queue's gates stood on one spot: 65 BUFx24 within 10 um gave the top's worst
+    # static drop on VSS.
+    set shared [dict create]
     foreach key $late {
       foreach root [dict get $groups $key roots] {
         set loads {}
@@ -534,14 +540,13 @@ proc pma_balance_groups {block groups} {
         pma_delay_loads $block $buffer_master $root $loads $added
         incr added
       }
-      set shared [dict create]
       foreach iterm [dict get $groups $key loose] {
         dict lappend shared [$iterm getNet] $iterm
       }
-      dict for {net loads} $shared {
-        pma_delay_loads $block $buffer_master $net $loads $added
-        incr added
-      }
+    }
+    dict for {net loads} $shared {
+      pma_delay_loads $block $buffer_master $net $loads $added
+      incr added
     }
     detailed_placement
     estimate_parasitics -placement
@@ -559,6 +564,17 @@ proc pma_balance_groups {block groups} {
 
 set groups [pma_clock_groups $block]
 pma_balance_groups $block $groups
+
+
+
+# PORT REGISTERS
+# Sign-off holds every register on a port path to within 49 ps (5% of the period) of its clock's
+# mean arrival at each corner, and the groups above are balanced on their means at the fast corner
+# only.
+source $::env(PMA_FLOW)/pma_top/port_registers.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+pma_balance_port_registers $block 25e-12 4
 
 source $::env(PMA_FLOW)/pma_top/repair_budget.tcl
 
