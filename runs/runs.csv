@@ -79,3 +79,8 @@ top fourth full pass (route before ECO),2435c1e,pma_top,5_2_route,980,7.5,0,-10.
 top fourth full pass (final after ECO),2435c1e,pma_top,6_final,980,-1.5,-1.5,3.0,0,0 router,35759,7129,Top: fourth full pass
 same run at 941 ps,2435c1e,pma_top,6_final,941,-25.5,-1055.7,3.0,0,as above,35759,7129,Top: fourth full pass
 top fourth full pass sign-off,2435c1e,pma_top,signoff,980,9.5,0,3.0,0,0 judged on 333 of 1664 windows,35759,7129,Top: fourth full pass
+top fifth full pass (global route),de96685,pma_top,5_1_grt,980,0.0,0,9.9,0,not routed,35409,7062,Top: fifth full pass
+top fifth full pass (route before ECO),de96685,pma_top,5_2_route,980,-16.8,-24.0,-7.8,0,0 router,35409,7062,Top: fifth full pass
+top fifth full pass (final after ECO),de96685,pma_top,6_final,980,-1.0,-1.0,10.0,0,0 router,35630,7080,Top: fifth full pass
+same run at 941 ps,de96685,pma_top,6_final,941,-40.0,-111.4,10.0,0,as above,35630,7080,Top: fifth full pass
+top fifth full pass sign-off,de96685,pma_top,signoff,980,-1.0,-1.0,4.6,0,DRC run apart,35630,7080,Top: fifth full pass

@@ -12,8 +12,8 @@ Revision B0 is to be made by timing ECO rounds on the A0 databases at 941 ps.
 
 ![Routed top](runs/pma_top_final.png)
 
-The picture is the routed `pma_top` of its fourth full pass (built with the
-flow of commit 2435c1e, die 252.9 x 633.2 um): the west strip with the context
+The picture is the routed `pma_top` of its fifth full pass (built with the
+flow of commit de96685, die 252.9 x 633.2 um): the west strip with the context
 and mask macros, the column of four slices, and the fit engine at the north of
 the east strip, drawn from their abstracts, with the top's power grid and its
 M3 wiring in the strips and channels.
@@ -24,29 +24,32 @@ Every level has been taken to GDS and run through sign-off in full. Nothing is
 signed off yet: each level ends in SIGNOFF OPEN or FAIL, and every open item
 stands in `signoff/pending` with its figure.
 
-- Slice (`runs/first_full_pass.rst`): setup -63.3 ps at SS and hold -4.4 ps.
+- Slice (`runs/first_full_pass.rst`, rebuilt from the committed flow in the
+  fifth top pass, `runs/top_fifth_pass.rst`): setup -62.8 ps at SS and hold
+  -3.9 ps.
   Three different attempts at its setup are recorded in
   `runs/slice_tree_trials.rst`; none is in the flow, and the miss stays open.
 - Fit engine (`runs/fit_second_pass.rst`): setup -11.3 ps.
-- Top, fourth full pass (`runs/top_fourth_pass.rst`; flow of commit 2435c1e:
-  the ECO at the end of the route stage now extracts its database in a second
-  process, and the top's constraints hold the nets into the partitions to the
-  slew limit): routing and LVS clean again, setup +9.5 ps and hold +3.0 ps in
-  sign-off at every corner and mode. Open: port register skew of `core_clk`
-  (115.9 ps against 49 ps, met in the third pass), 3 output ports over the
-  slew limit, static drop 2.19% on VSS at the clock balancing buffers against
-  2% (VDD 1.69%), and the partitions. DRC finds no marker in the rules that sign-off judges
-  (on 333 of the die's 1,664 windows, which it draws).
+- Top, fifth full pass (`runs/top_fifth_pass.rst`; flow of commit de96685:
+  port registers held near their clock's mean at both corners in the tree
+  step and the route ECO, shared delay buffers for the clock gates on one
+  leaf, and a buffer at every output port far from its driver): port
+  register skew and slew now pass in sign-off, routing and LVS clean, hold
+  met at every corner and mode (+4.6 ps). Open: setup -1.0 ps at SS on one endpoint,
+  static drop 4.56% on VDD and 3.83% on VSS at the slices' supply pins
+  against 2% (the fourth pass's 1.69% and 2.19% left the partitions' power
+  out, because its run had no partition run beside it), and the partitions.
+  DRC of this pass had not finished when these figures were taken; the
+  fourth pass's was clean in the judged rules on 333 of 1,664 windows.
   Gate-level simulation, equivalence, crossings, coverage, mutants and the
-  other checks pass. The third pass's record stays in
-  `runs/top_third_pass.rst`.
-- Our own checks on the three routed levels (top of the fourth pass):
+  other checks pass. The earlier passes' records stay in `runs/`.
+- Our own checks on the three routed levels (top of the fifth pass):
   channels, reserved M7 tracks, SLVT share, utilization, clock propagation
   and the scan flush of all 33 top chains (29,636 flops) pass; the timing
-  across the levels fails: setup -61.0 ps at SS, worst on the slices' own
-  path, and hold -10.1 ps at FF in func on the top's own flops (-102.3 ps and
-  -24.8 ps in the third pass, where the top drove the fit engine's inputs
-  with 1 ns edges).
+  across the levels fails: setup -60.5 ps at SS, worst on the slices' own
+  path, and hold -18.5 ps at FF, only at the first flop of three top chains
+  from their `scan_in` ports, whose input delay the flat session counts from
+  the mean clock arrival over all three levels.
 
 RTL freeze is declared at this commit: from here on an RTL change needs a
 reason from a report, a review or a failing test. The outlines are frozen with
@@ -58,9 +61,10 @@ it (specification, section "Outlines at RTL freeze"):
 | `pma_fit` | 69.444 x 133.920 | 67.284 x 131.760 | 9,300 |
 | `pma_top` | 252.936 x 633.150 | 250.776 x 632.070 | 160,146 |
 
-The top's figures come from its fourth full pass, built with the flow of
-commit 2435c1e at eight threads and signed off with the configuration of that
-commit.
+The top's figures come from its fifth full pass, built with the flow of
+commit de96685 at eight threads and signed off with the configuration of that
+commit; its pending list was brought up to date by the commit that records
+the run.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -69,20 +73,20 @@ commit.
 | Testbench runs | all pass | 10 of 10 | `signoff run --only bench` | b3b33ee |
 | Line and branch coverage | 90% | top 99.5% and 98.9%, slice 98.3% and 96.8%, fit engine 98.5% and 96.7% | `signoff run` coverage, in CI | b3b33ee |
 | Mutants | sign-off's bars | pass at every level (90% killed); survivors written up in the verification notes | `signoff run` mutants | b3b33ee |
-| Slice sign-off, routed | SIGNOFF PASS | SIGNOFF OPEN: setup -63.3 ps, hold -4.4 ps; every other check passes | `signoff run signoff/pma_slice.toml` on the rebuilt slice | ec8bd05 |
-| Fit engine sign-off, routed | SIGNOFF PASS | SIGNOFF OPEN: setup -11.3 ps, hold +12.7 ps; every other check passes | `signoff run signoff/pma_fit.toml`, `runs/fit_second_pass.rst` | b3b33ee |
-| Top sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL only on pending rows that no longer fail (routing, LVS, slack, now removed) and on port register skew (115.9 ps against 49 ps); open: slew at 3 output ports, IR on VSS, partitions; setup +9.5 ps, hold +3.0 ps | `signoff run signoff/pma_top.toml --record`, `runs/top_fourth_pass.rst` | 2435c1e |
-| Top clock tree | balanced, hold met | hold +9.5 ps at FF after the tree and global route, -10.4 ps after routing, +3.0 ps after the ECO; 5 + 670 balancing buffers; port register skew 115.9 ps at SS, over its limit | `runs/top_fourth_pass.rst` | 2435c1e |
-| Setup at 941 ps (B0), routed | reported | slice -102.3 ps, fit engine -50.3 ps, top -25.5 ps | first full pass, fit second pass, top fourth full pass | bee11a7, b3b33ee, 2435c1e |
-| Timing across the levels | met in both modes | setup -61.0 ps (the slices' own path), hold -10.1 ps at FF | `make signoff-checks` | 2435c1e |
+| Slice sign-off, routed | SIGNOFF PASS | SIGNOFF OPEN: setup -62.8 ps, hold -3.9 ps; every other check passes | `signoff run signoff/pma_slice.toml` on the slice rebuilt for the top's fifth pass | 8cda84a |
+| Fit engine sign-off, routed | SIGNOFF PASS | SIGNOFF OPEN: setup -11.3 ps, hold +12.7 ps; every other check passes | `signoff run signoff/pma_fit.toml`, `runs/fit_second_pass.rst`, the same on the fit engine rebuilt for the top's fifth pass | b3b33ee, 8cda84a |
+| Top sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL on slack (setup -1.0 ps at SS, one endpoint, since listed as pending) and on the removed rows for port skew and slew, which no longer fail; open: IR, partitions; hold met; 23 checks pass | `signoff run signoff/pma_top.toml --record` (every check but DRC), `runs/top_fifth_pass.rst` | de96685 |
+| Top clock tree | balanced, hold met | hold +9.9 ps at FF after the tree and global route, -7.8 ps after routing, +10.0 ps after the ECO; 7 + 553 balancing buffers; port registers within the limit at every corner in sign-off | `runs/top_fifth_pass.rst` | de96685 |
+| Setup at 941 ps (B0), routed | reported | slice -102.3 ps, fit engine -50.3 ps, top -40.0 ps (TNS -111.4 ps) | first full pass, fit second pass, top fifth full pass | bee11a7, b3b33ee, de96685 |
+| Timing across the levels | met in both modes | setup -60.5 ps (the slices' own path), hold -18.5 ps at FF at three top chains' first flops from `scan_in` | `make signoff-checks` | de96685 |
 | Slice utilization over the rows, placed | 52% | 52.0% | own utilization check | bee11a7 |
 | Fit engine utilization over the rows, placed | 58% | 58.5% | own utilization check | b3b33ee |
-| Channels between partitions | at most 12 um | 11.83 to 11.96 um | own channel check on the routed top | 2435c1e |
-| Reserved M7 tracks | no top shape | none on 1,318 reserved tracks | own check on the routed top | 2435c1e |
-| Static IR drop | 1% per partition, 2% top | slice 0.68%, fit engine 0.31%, top 2.19% on VSS at its balancing buffers, 1.69% on VDD | `signoff run` ir | b3b33ee, 2435c1e |
-| SLVT share | at most 32% (20% planned) | 0% at every level | own check | 2435c1e |
-| Scan chains | every chain flushes | 33 top chains, 29,636 flops, at the routed netlists | `make pma_top-scan-shift SCAN_SOURCE=6_final` | 2435c1e |
-| DRC, LVS | clean | slice and fit engine clean; top: LVS clean, DRC clean in the judged rules on 333 of 1,664 windows | `signoff run` drc, lvs | b3b33ee, 2435c1e |
+| Channels between partitions | at most 12 um | 11.83 to 11.96 um | own channel check on the routed top | de96685 |
+| Reserved M7 tracks | no top shape | none on 1,318 reserved tracks | own check on the routed top | de96685 |
+| Static IR drop | 1% per partition, 2% top | slice 0.68%, fit engine 0.31%, top 4.56% on VDD and 3.83% on VSS at the slices' supply pins | `signoff run` ir | b3b33ee, de96685 |
+| SLVT share | at most 32% (20% planned) | 0% at every level | own check | de96685 |
+| Scan chains | every chain flushes | 33 top chains, 29,636 flops, at the routed netlists | `make pma_top-scan-shift SCAN_SOURCE=6_final` | de96685 |
+| DRC, LVS | clean | slice and fit engine clean; top: LVS clean (fifth pass), DRC clean in the judged rules on 333 of 1,664 windows (fourth pass; the fifth pass's DRC is recorded in its run record) | `signoff run` drc, lvs | b3b33ee, 2435c1e, de96685 |
 
 Timing rests on the SRAM macros' typical-only model with a 10% derate, so it
 is an estimate. The slice's RTL and layout are those of the first full pass;
@@ -94,10 +98,10 @@ repeat only at its own count.
 
 | Level | Estimate | Synthesized | Placed |
 |---|---|---|---|
-| `pma_slice` (each) | 21,000 | 29,655 | 32,700 |
+| `pma_slice` (each) | 21,000 | 29,655 | 32,670 |
 | `pma_fit` | 20,000 | 36,254 | 36,137 |
-| `pma_top` (own cells) | 12,000 | 26,722 | 28,041 |
-| Total | 116,000 | 181,596 | 194,978 |
+| `pma_top` (own cells) | 12,000 | 26,722 | 28,064 |
+| Total | 116,000 | 181,596 | 194,881 |
 
 `NUM_SLOTS` is 6, the value in the accepted range of 6 to 12 that brings the
 total nearest 116,000 cells, since every value gives more than the estimate.
