@@ -83,4 +83,4 @@ top fifth full pass (global route),de96685,pma_top,5_1_grt,980,0.0,0,9.9,0,not r
 top fifth full pass (route before ECO),de96685,pma_top,5_2_route,980,-16.8,-24.0,-7.8,0,0 router,35409,7062,Top: fifth full pass
 top fifth full pass (final after ECO),de96685,pma_top,6_final,980,-1.0,-1.0,10.0,0,0 router,35630,7080,Top: fifth full pass
 same run at 941 ps,de96685,pma_top,6_final,941,-40.0,-111.4,10.0,0,as above,35630,7080,Top: fifth full pass
-top fifth full pass sign-off,de96685,pma_top,signoff,980,-1.0,-1.0,4.6,0,DRC run apart,35630,7080,Top: fifth full pass
+top fifth full pass sign-off,de96685,pma_top,signoff,980,-1.0,-1.0,4.6,0,0 judged on 333 of 1664 windows,35630,7080,Top: fifth full pass

@@ -154,8 +154,9 @@ pending list of commit de96685: SIGNOFF FAIL, 23 checks pass.
   the slices' supply pins carries that current and has not been sized for it.
 - routing, LVS, gate-level simulation, equivalence, mutants and the rest pass;
   levels stays open on the partitions.
-- DRC was run apart (``--only drc``) and had not finished when this record
-  was written.
+- DRC, run apart (``--only drc``): passes, no marker in the judged rules on
+  the 333 of 1,664 windows that it draws; 104,233 markers lie in 19 rules
+  that stock blocks break too and are not judged.
 
 Our own checks (``make signoff-checks``): everything passes but the timing
 across the levels. Setup -60.5 ps at SS is the slices' own path. Hold misses

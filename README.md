@@ -39,8 +39,8 @@ stands in `signoff/pending` with its figure.
   static drop 4.56% on VDD and 3.83% on VSS at the slices' supply pins
   against 2% (the fourth pass's 1.69% and 2.19% left the partitions' power
   out, because its run had no partition run beside it), and the partitions.
-  DRC of this pass had not finished when these figures were taken; the
-  fourth pass's was clean in the judged rules on 333 of 1,664 windows.
+  DRC (run apart) finds no marker in the rules that sign-off judges, on the
+  333 of the die's 1,664 windows that it draws.
   Gate-level simulation, equivalence, crossings, coverage, mutants and the
   other checks pass. The earlier passes' records stay in `runs/`.
 - Our own checks on the three routed levels (top of the fifth pass):
@@ -86,7 +86,7 @@ the run.
 | Static IR drop | 1% per partition, 2% top | slice 0.68%, fit engine 0.31%, top 4.56% on VDD and 3.83% on VSS at the slices' supply pins | `signoff run` ir | b3b33ee, de96685 |
 | SLVT share | at most 32% (20% planned) | 0% at every level | own check | de96685 |
 | Scan chains | every chain flushes | 33 top chains, 29,636 flops, at the routed netlists | `make pma_top-scan-shift SCAN_SOURCE=6_final` | de96685 |
-| DRC, LVS | clean | slice and fit engine clean; top: LVS clean (fifth pass), DRC clean in the judged rules on 333 of 1,664 windows (fourth pass; the fifth pass's DRC is recorded in its run record) | `signoff run` drc, lvs | b3b33ee, 2435c1e, de96685 |
+| DRC, LVS | clean | slice and fit engine clean; top: LVS clean, DRC clean in the judged rules on 333 of 1,664 windows (104,233 markers in 19 unjudged stock rules) | `signoff run` drc, lvs | b3b33ee, de96685 |
 
 Timing rests on the SRAM macros' typical-only model with a 10% derate, so it
 is an estimate. The slice's RTL and layout are those of the first full pass;
