@@ -37,9 +37,41 @@ set_load 10 [all_outputs]
 set_max_transition 320 [current_design]
 
 # PORT BUDGETS
+# Port delays count from the mean clock arrival at the top's own registers. A session that reads
+# the partitions' netlists as well (the flat timing) sees their registers too: they are left out
+# of the mean, and the reference register is chosen among the top's own as at_mean_arrival does.
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set rx_outside [at_mean_arrival rx_clk]
+proc pma_outside {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set own [dict filter $pins script {pin corners} {
+    expr {![string match {u_slice[0-3]/*} [sta::get_full_name $pin]] && ![string match {u_fit/*} [sta::get_full_name $pin]]}
+  }]
+  if {![dict size $means] || [dict size $own] == [dict size $pins]} {
+    return [at_mean_arrival $clock]
+  }
+  set times {}
+  dict for {pin corners} $own {
+    dict for {corner time} $corners {
+      dict lappend times $corner $time
+    }
+  }
+  set ranked {}
+  dict for {pin corners} $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set values [dict get $times $corner]
+      set off [expr {max($off, abs($time - [tcl::mathop::+ {*}$values] / [llength $values]))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  set chosen [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+  puts "INFO port reference of $name: [lindex $chosen 1], [format %.1f [expr {[lindex $chosen 0] * 1e12}]] ps from the mean of [dict size $own] own registers"
+  return [list -clock $name -reference_pin [lindex $chosen 2]]
+}
+set core_outside [pma_outside core_clk]
+set rx_outside [pma_outside rx_clk]
 set core_period [get_property [get_clocks core_clk] period]
 set rx_period [get_property [get_clocks rx_clk] period]
 

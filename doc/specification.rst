@@ -505,8 +505,9 @@ typical 0.7 V). For IR analysis each macro draws a fixed power:
      - 4 mW
 
 The top's IR run loads each partition instance with its total power from that
-partition's sign-off run, spread over the partition's supply pins, and fails
-when a partition is left unloaded. Until the IR runs exist this is open.
+partition's sign-off run, and fails when a partition is left unloaded. The
+solver joins a partition's supply pins at their middles, so each slice draws
+its current along one line down the slice column.
 
 Floorplan
 ---------
@@ -566,7 +567,17 @@ strip straps on M5 and M6 stop 2 um short, so that the top's router can reach
 the edge pins that lie in line with a strap. The north and south edges keep the
 straps, because the rows in the channels are fed only by them. The top is fed
 at the chip's bumps, modelled as source points on M9 under 16 um pads on a
-50 um grid for each rail.
+50 um grid for each rail, the VSS grid 25 um north of the VDD grid.
+
+- M8 and M9 straps are 2 um wide, the widest that the rules allow, on a 10 um
+  pitch for each rail.
+- A VSS and a VDD strap on M9 stand 1.5 um to either side of the slices' pin
+  line, and one bump column of each rail stands on them. With the bumps 25 um
+  to either side, the slices' whole current crossed the thin M8 straps.
+- The strips' M5 straps are phased so that a pair ends just short of the band
+  along the slices' west edge. The tree's buffers for the slice clock pins
+  stand in that band, and up to 7 um of rail to the last strap gave them the
+  worst drop.
 
 Clock trees
 ~~~~~~~~~~~

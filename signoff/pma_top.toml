@@ -15,139 +15,140 @@ gds = "build/pma_top/results/6_final.gds"
 
 # POWER
 # Each rail is fed from 16 um bumps on its own 50 um grid over the die, the VSS grid 25 um further
-# north and 3.6 um to the west. Every bump sits over one M9 strap of its rail and touches it at three
-# points along its 16 um.
+# north. One column of each rail stands over the middle of the slices' supply pins, where sign-off
+# draws the slices' current, on the M9 straps that pdn.tcl puts 1.5 um to either side of it. Every
+# bump touches its strap at three points along its 16 um.
 [power]
 workload = "test=workload"
-# Written by scripts/bump_sources.py 252.936 633.150
+# Written by scripts/bump_sources.py 252.936 633.150 105.213
 sources.VDD = [
-  ["M9", 34.68, 19.0], ["M9", 34.68, 25.0], ["M9", 34.68, 31.0],
-  ["M9", 84.68, 19.0], ["M9", 84.68, 25.0], ["M9", 84.68, 31.0],
-  ["M9", 134.68, 19.0], ["M9", 134.68, 25.0], ["M9", 134.68, 31.0],
-  ["M9", 184.68, 19.0], ["M9", 184.68, 25.0], ["M9", 184.68, 31.0],
-  ["M9", 234.68, 19.0], ["M9", 234.68, 25.0], ["M9", 234.68, 31.0],
-  ["M9", 34.68, 69.0], ["M9", 34.68, 75.0], ["M9", 34.68, 81.0],
-  ["M9", 84.68, 69.0], ["M9", 84.68, 75.0], ["M9", 84.68, 81.0],
-  ["M9", 134.68, 69.0], ["M9", 134.68, 75.0], ["M9", 134.68, 81.0],
-  ["M9", 184.68, 69.0], ["M9", 184.68, 75.0], ["M9", 184.68, 81.0],
-  ["M9", 234.68, 69.0], ["M9", 234.68, 75.0], ["M9", 234.68, 81.0],
-  ["M9", 34.68, 119.0], ["M9", 34.68, 125.0], ["M9", 34.68, 131.0],
-  ["M9", 84.68, 119.0], ["M9", 84.68, 125.0], ["M9", 84.68, 131.0],
-  ["M9", 134.68, 119.0], ["M9", 134.68, 125.0], ["M9", 134.68, 131.0],
-  ["M9", 184.68, 119.0], ["M9", 184.68, 125.0], ["M9", 184.68, 131.0],
-  ["M9", 234.68, 119.0], ["M9", 234.68, 125.0], ["M9", 234.68, 131.0],
-  ["M9", 34.68, 169.0], ["M9", 34.68, 175.0], ["M9", 34.68, 181.0],
-  ["M9", 84.68, 169.0], ["M9", 84.68, 175.0], ["M9", 84.68, 181.0],
-  ["M9", 134.68, 169.0], ["M9", 134.68, 175.0], ["M9", 134.68, 181.0],
-  ["M9", 184.68, 169.0], ["M9", 184.68, 175.0], ["M9", 184.68, 181.0],
-  ["M9", 234.68, 169.0], ["M9", 234.68, 175.0], ["M9", 234.68, 181.0],
-  ["M9", 34.68, 219.0], ["M9", 34.68, 225.0], ["M9", 34.68, 231.0],
-  ["M9", 84.68, 219.0], ["M9", 84.68, 225.0], ["M9", 84.68, 231.0],
-  ["M9", 134.68, 219.0], ["M9", 134.68, 225.0], ["M9", 134.68, 231.0],
-  ["M9", 184.68, 219.0], ["M9", 184.68, 225.0], ["M9", 184.68, 231.0],
-  ["M9", 234.68, 219.0], ["M9", 234.68, 225.0], ["M9", 234.68, 231.0],
-  ["M9", 34.68, 269.0], ["M9", 34.68, 275.0], ["M9", 34.68, 281.0],
-  ["M9", 84.68, 269.0], ["M9", 84.68, 275.0], ["M9", 84.68, 281.0],
-  ["M9", 134.68, 269.0], ["M9", 134.68, 275.0], ["M9", 134.68, 281.0],
-  ["M9", 184.68, 269.0], ["M9", 184.68, 275.0], ["M9", 184.68, 281.0],
-  ["M9", 234.68, 269.0], ["M9", 234.68, 275.0], ["M9", 234.68, 281.0],
-  ["M9", 34.68, 319.0], ["M9", 34.68, 325.0], ["M9", 34.68, 331.0],
-  ["M9", 84.68, 319.0], ["M9", 84.68, 325.0], ["M9", 84.68, 331.0],
-  ["M9", 134.68, 319.0], ["M9", 134.68, 325.0], ["M9", 134.68, 331.0],
-  ["M9", 184.68, 319.0], ["M9", 184.68, 325.0], ["M9", 184.68, 331.0],
-  ["M9", 234.68, 319.0], ["M9", 234.68, 325.0], ["M9", 234.68, 331.0],
-  ["M9", 34.68, 369.0], ["M9", 34.68, 375.0], ["M9", 34.68, 381.0],
-  ["M9", 84.68, 369.0], ["M9", 84.68, 375.0], ["M9", 84.68, 381.0],
-  ["M9", 134.68, 369.0], ["M9", 134.68, 375.0], ["M9", 134.68, 381.0],
-  ["M9", 184.68, 369.0], ["M9", 184.68, 375.0], ["M9", 184.68, 381.0],
-  ["M9", 234.68, 369.0], ["M9", 234.68, 375.0], ["M9", 234.68, 381.0],
-  ["M9", 34.68, 419.0], ["M9", 34.68, 425.0], ["M9", 34.68, 431.0],
-  ["M9", 84.68, 419.0], ["M9", 84.68, 425.0], ["M9", 84.68, 431.0],
-  ["M9", 134.68, 419.0], ["M9", 134.68, 425.0], ["M9", 134.68, 431.0],
-  ["M9", 184.68, 419.0], ["M9", 184.68, 425.0], ["M9", 184.68, 431.0],
-  ["M9", 234.68, 419.0], ["M9", 234.68, 425.0], ["M9", 234.68, 431.0],
-  ["M9", 34.68, 469.0], ["M9", 34.68, 475.0], ["M9", 34.68, 481.0],
-  ["M9", 84.68, 469.0], ["M9", 84.68, 475.0], ["M9", 84.68, 481.0],
-  ["M9", 134.68, 469.0], ["M9", 134.68, 475.0], ["M9", 134.68, 481.0],
-  ["M9", 184.68, 469.0], ["M9", 184.68, 475.0], ["M9", 184.68, 481.0],
-  ["M9", 234.68, 469.0], ["M9", 234.68, 475.0], ["M9", 234.68, 481.0],
-  ["M9", 34.68, 519.0], ["M9", 34.68, 525.0], ["M9", 34.68, 531.0],
-  ["M9", 84.68, 519.0], ["M9", 84.68, 525.0], ["M9", 84.68, 531.0],
-  ["M9", 134.68, 519.0], ["M9", 134.68, 525.0], ["M9", 134.68, 531.0],
-  ["M9", 184.68, 519.0], ["M9", 184.68, 525.0], ["M9", 184.68, 531.0],
-  ["M9", 234.68, 519.0], ["M9", 234.68, 525.0], ["M9", 234.68, 531.0],
-  ["M9", 34.68, 569.0], ["M9", 34.68, 575.0], ["M9", 34.68, 581.0],
-  ["M9", 84.68, 569.0], ["M9", 84.68, 575.0], ["M9", 84.68, 581.0],
-  ["M9", 134.68, 569.0], ["M9", 134.68, 575.0], ["M9", 134.68, 581.0],
-  ["M9", 184.68, 569.0], ["M9", 184.68, 575.0], ["M9", 184.68, 581.0],
-  ["M9", 234.68, 569.0], ["M9", 234.68, 575.0], ["M9", 234.68, 581.0],
-  ["M9", 34.68, 619.0], ["M9", 34.68, 625.0], ["M9", 34.68, 631.0],
-  ["M9", 84.68, 619.0], ["M9", 84.68, 625.0], ["M9", 84.68, 631.0],
-  ["M9", 134.68, 619.0], ["M9", 134.68, 625.0], ["M9", 134.68, 631.0],
-  ["M9", 184.68, 619.0], ["M9", 184.68, 625.0], ["M9", 184.68, 631.0],
-  ["M9", 234.68, 619.0], ["M9", 234.68, 625.0], ["M9", 234.68, 631.0],
+  ["M9", 6.713, 19.0], ["M9", 6.713, 25.0], ["M9", 6.713, 31.0],
+  ["M9", 56.713, 19.0], ["M9", 56.713, 25.0], ["M9", 56.713, 31.0],
+  ["M9", 106.713, 19.0], ["M9", 106.713, 25.0], ["M9", 106.713, 31.0],
+  ["M9", 156.713, 19.0], ["M9", 156.713, 25.0], ["M9", 156.713, 31.0],
+  ["M9", 206.713, 19.0], ["M9", 206.713, 25.0], ["M9", 206.713, 31.0],
+  ["M9", 6.713, 69.0], ["M9", 6.713, 75.0], ["M9", 6.713, 81.0],
+  ["M9", 56.713, 69.0], ["M9", 56.713, 75.0], ["M9", 56.713, 81.0],
+  ["M9", 106.713, 69.0], ["M9", 106.713, 75.0], ["M9", 106.713, 81.0],
+  ["M9", 156.713, 69.0], ["M9", 156.713, 75.0], ["M9", 156.713, 81.0],
+  ["M9", 206.713, 69.0], ["M9", 206.713, 75.0], ["M9", 206.713, 81.0],
+  ["M9", 6.713, 119.0], ["M9", 6.713, 125.0], ["M9", 6.713, 131.0],
+  ["M9", 56.713, 119.0], ["M9", 56.713, 125.0], ["M9", 56.713, 131.0],
+  ["M9", 106.713, 119.0], ["M9", 106.713, 125.0], ["M9", 106.713, 131.0],
+  ["M9", 156.713, 119.0], ["M9", 156.713, 125.0], ["M9", 156.713, 131.0],
+  ["M9", 206.713, 119.0], ["M9", 206.713, 125.0], ["M9", 206.713, 131.0],
+  ["M9", 6.713, 169.0], ["M9", 6.713, 175.0], ["M9", 6.713, 181.0],
+  ["M9", 56.713, 169.0], ["M9", 56.713, 175.0], ["M9", 56.713, 181.0],
+  ["M9", 106.713, 169.0], ["M9", 106.713, 175.0], ["M9", 106.713, 181.0],
+  ["M9", 156.713, 169.0], ["M9", 156.713, 175.0], ["M9", 156.713, 181.0],
+  ["M9", 206.713, 169.0], ["M9", 206.713, 175.0], ["M9", 206.713, 181.0],
+  ["M9", 6.713, 219.0], ["M9", 6.713, 225.0], ["M9", 6.713, 231.0],
+  ["M9", 56.713, 219.0], ["M9", 56.713, 225.0], ["M9", 56.713, 231.0],
+  ["M9", 106.713, 219.0], ["M9", 106.713, 225.0], ["M9", 106.713, 231.0],
+  ["M9", 156.713, 219.0], ["M9", 156.713, 225.0], ["M9", 156.713, 231.0],
+  ["M9", 206.713, 219.0], ["M9", 206.713, 225.0], ["M9", 206.713, 231.0],
+  ["M9", 6.713, 269.0], ["M9", 6.713, 275.0], ["M9", 6.713, 281.0],
+  ["M9", 56.713, 269.0], ["M9", 56.713, 275.0], ["M9", 56.713, 281.0],
+  ["M9", 106.713, 269.0], ["M9", 106.713, 275.0], ["M9", 106.713, 281.0],
+  ["M9", 156.713, 269.0], ["M9", 156.713, 275.0], ["M9", 156.713, 281.0],
+  ["M9", 206.713, 269.0], ["M9", 206.713, 275.0], ["M9", 206.713, 281.0],
+  ["M9", 6.713, 319.0], ["M9", 6.713, 325.0], ["M9", 6.713, 331.0],
+  ["M9", 56.713, 319.0], ["M9", 56.713, 325.0], ["M9", 56.713, 331.0],
+  ["M9", 106.713, 319.0], ["M9", 106.713, 325.0], ["M9", 106.713, 331.0],
+  ["M9", 156.713, 319.0], ["M9", 156.713, 325.0], ["M9", 156.713, 331.0],
+  ["M9", 206.713, 319.0], ["M9", 206.713, 325.0], ["M9", 206.713, 331.0],
+  ["M9", 6.713, 369.0], ["M9", 6.713, 375.0], ["M9", 6.713, 381.0],
+  ["M9", 56.713, 369.0], ["M9", 56.713, 375.0], ["M9", 56.713, 381.0],
+  ["M9", 106.713, 369.0], ["M9", 106.713, 375.0], ["M9", 106.713, 381.0],
+  ["M9", 156.713, 369.0], ["M9", 156.713, 375.0], ["M9", 156.713, 381.0],
+  ["M9", 206.713, 369.0], ["M9", 206.713, 375.0], ["M9", 206.713, 381.0],
+  ["M9", 6.713, 419.0], ["M9", 6.713, 425.0], ["M9", 6.713, 431.0],
+  ["M9", 56.713, 419.0], ["M9", 56.713, 425.0], ["M9", 56.713, 431.0],
+  ["M9", 106.713, 419.0], ["M9", 106.713, 425.0], ["M9", 106.713, 431.0],
+  ["M9", 156.713, 419.0], ["M9", 156.713, 425.0], ["M9", 156.713, 431.0],
+  ["M9", 206.713, 419.0], ["M9", 206.713, 425.0], ["M9", 206.713, 431.0],
+  ["M9", 6.713, 469.0], ["M9", 6.713, 475.0], ["M9", 6.713, 481.0],
+  ["M9", 56.713, 469.0], ["M9", 56.713, 475.0], ["M9", 56.713, 481.0],
+  ["M9", 106.713, 469.0], ["M9", 106.713, 475.0], ["M9", 106.713, 481.0],
+  ["M9", 156.713, 469.0], ["M9", 156.713, 475.0], ["M9", 156.713, 481.0],
+  ["M9", 206.713, 469.0], ["M9", 206.713, 475.0], ["M9", 206.713, 481.0],
+  ["M9", 6.713, 519.0], ["M9", 6.713, 525.0], ["M9", 6.713, 531.0],
+  ["M9", 56.713, 519.0], ["M9", 56.713, 525.0], ["M9", 56.713, 531.0],
+  ["M9", 106.713, 519.0], ["M9", 106.713, 525.0], ["M9", 106.713, 531.0],
+  ["M9", 156.713, 519.0], ["M9", 156.713, 525.0], ["M9", 156.713, 531.0],
+  ["M9", 206.713, 519.0], ["M9", 206.713, 525.0], ["M9", 206.713, 531.0],
+  ["M9", 6.713, 569.0], ["M9", 6.713, 575.0], ["M9", 6.713, 581.0],
+  ["M9", 56.713, 569.0], ["M9", 56.713, 575.0], ["M9", 56.713, 581.0],
+  ["M9", 106.713, 569.0], ["M9", 106.713, 575.0], ["M9", 106.713, 581.0],
+  ["M9", 156.713, 569.0], ["M9", 156.713, 575.0], ["M9", 156.713, 581.0],
+  ["M9", 206.713, 569.0], ["M9", 206.713, 575.0], ["M9", 206.713, 581.0],
+  ["M9", 6.713, 619.0], ["M9", 6.713, 625.0], ["M9", 6.713, 631.0],
+  ["M9", 56.713, 619.0], ["M9", 56.713, 625.0], ["M9", 56.713, 631.0],
+  ["M9", 106.713, 619.0], ["M9", 106.713, 625.0], ["M9", 106.713, 631.0],
+  ["M9", 156.713, 619.0], ["M9", 156.713, 625.0], ["M9", 156.713, 631.0],
+  ["M9", 206.713, 619.0], ["M9", 206.713, 625.0], ["M9", 206.713, 631.0],
 ]
 sources.VSS = [
-  ["M9", 31.08, 44.0], ["M9", 31.08, 50.0], ["M9", 31.08, 56.0],
-  ["M9", 81.08, 44.0], ["M9", 81.08, 50.0], ["M9", 81.08, 56.0],
-  ["M9", 131.08, 44.0], ["M9", 131.08, 50.0], ["M9", 131.08, 56.0],
-  ["M9", 181.08, 44.0], ["M9", 181.08, 50.0], ["M9", 181.08, 56.0],
-  ["M9", 231.08, 44.0], ["M9", 231.08, 50.0], ["M9", 231.08, 56.0],
-  ["M9", 31.08, 94.0], ["M9", 31.08, 100.0], ["M9", 31.08, 106.0],
-  ["M9", 81.08, 94.0], ["M9", 81.08, 100.0], ["M9", 81.08, 106.0],
-  ["M9", 131.08, 94.0], ["M9", 131.08, 100.0], ["M9", 131.08, 106.0],
-  ["M9", 181.08, 94.0], ["M9", 181.08, 100.0], ["M9", 181.08, 106.0],
-  ["M9", 231.08, 94.0], ["M9", 231.08, 100.0], ["M9", 231.08, 106.0],
-  ["M9", 31.08, 144.0], ["M9", 31.08, 150.0], ["M9", 31.08, 156.0],
-  ["M9", 81.08, 144.0], ["M9", 81.08, 150.0], ["M9", 81.08, 156.0],
-  ["M9", 131.08, 144.0], ["M9", 131.08, 150.0], ["M9", 131.08, 156.0],
-  ["M9", 181.08, 144.0], ["M9", 181.08, 150.0], ["M9", 181.08, 156.0],
-  ["M9", 231.08, 144.0], ["M9", 231.08, 150.0], ["M9", 231.08, 156.0],
-  ["M9", 31.08, 194.0], ["M9", 31.08, 200.0], ["M9", 31.08, 206.0],
-  ["M9", 81.08, 194.0], ["M9", 81.08, 200.0], ["M9", 81.08, 206.0],
-  ["M9", 131.08, 194.0], ["M9", 131.08, 200.0], ["M9", 131.08, 206.0],
-  ["M9", 181.08, 194.0], ["M9", 181.08, 200.0], ["M9", 181.08, 206.0],
-  ["M9", 231.08, 194.0], ["M9", 231.08, 200.0], ["M9", 231.08, 206.0],
-  ["M9", 31.08, 244.0], ["M9", 31.08, 250.0], ["M9", 31.08, 256.0],
-  ["M9", 81.08, 244.0], ["M9", 81.08, 250.0], ["M9", 81.08, 256.0],
-  ["M9", 131.08, 244.0], ["M9", 131.08, 250.0], ["M9", 131.08, 256.0],
-  ["M9", 181.08, 244.0], ["M9", 181.08, 250.0], ["M9", 181.08, 256.0],
-  ["M9", 231.08, 244.0], ["M9", 231.08, 250.0], ["M9", 231.08, 256.0],
-  ["M9", 31.08, 294.0], ["M9", 31.08, 300.0], ["M9", 31.08, 306.0],
-  ["M9", 81.08, 294.0], ["M9", 81.08, 300.0], ["M9", 81.08, 306.0],
-  ["M9", 131.08, 294.0], ["M9", 131.08, 300.0], ["M9", 131.08, 306.0],
-  ["M9", 181.08, 294.0], ["M9", 181.08, 300.0], ["M9", 181.08, 306.0],
-  ["M9", 231.08, 294.0], ["M9", 231.08, 300.0], ["M9", 231.08, 306.0],
-  ["M9", 31.08, 344.0], ["M9", 31.08, 350.0], ["M9", 31.08, 356.0],
-  ["M9", 81.08, 344.0], ["M9", 81.08, 350.0], ["M9", 81.08, 356.0],
-  ["M9", 131.08, 344.0], ["M9", 131.08, 350.0], ["M9", 131.08, 356.0],
-  ["M9", 181.08, 344.0], ["M9", 181.08, 350.0], ["M9", 181.08, 356.0],
-  ["M9", 231.08, 344.0], ["M9", 231.08, 350.0], ["M9", 231.08, 356.0],
-  ["M9", 31.08, 394.0], ["M9", 31.08, 400.0], ["M9", 31.08, 406.0],
-  ["M9", 81.08, 394.0], ["M9", 81.08, 400.0], ["M9", 81.08, 406.0],
-  ["M9", 131.08, 394.0], ["M9", 131.08, 400.0], ["M9", 131.08, 406.0],
-  ["M9", 181.08, 394.0], ["M9", 181.08, 400.0], ["M9", 181.08, 406.0],
-  ["M9", 231.08, 394.0], ["M9", 231.08, 400.0], ["M9", 231.08, 406.0],
-  ["M9", 31.08, 444.0], ["M9", 31.08, 450.0], ["M9", 31.08, 456.0],
-  ["M9", 81.08, 444.0], ["M9", 81.08, 450.0], ["M9", 81.08, 456.0],
-  ["M9", 131.08, 444.0], ["M9", 131.08, 450.0], ["M9", 131.08, 456.0],
-  ["M9", 181.08, 444.0], ["M9", 181.08, 450.0], ["M9", 181.08, 456.0],
-  ["M9", 231.08, 444.0], ["M9", 231.08, 450.0], ["M9", 231.08, 456.0],
-  ["M9", 31.08, 494.0], ["M9", 31.08, 500.0], ["M9", 31.08, 506.0],
-  ["M9", 81.08, 494.0], ["M9", 81.08, 500.0], ["M9", 81.08, 506.0],
-  ["M9", 131.08, 494.0], ["M9", 131.08, 500.0], ["M9", 131.08, 506.0],
-  ["M9", 181.08, 494.0], ["M9", 181.08, 500.0], ["M9", 181.08, 506.0],
-  ["M9", 231.08, 494.0], ["M9", 231.08, 500.0], ["M9", 231.08, 506.0],
-  ["M9", 31.08, 544.0], ["M9", 31.08, 550.0], ["M9", 31.08, 556.0],
-  ["M9", 81.08, 544.0], ["M9", 81.08, 550.0], ["M9", 81.08, 556.0],
-  ["M9", 131.08, 544.0], ["M9", 131.08, 550.0], ["M9", 131.08, 556.0],
-  ["M9", 181.08, 544.0], ["M9", 181.08, 550.0], ["M9", 181.08, 556.0],
-  ["M9", 231.08, 544.0], ["M9", 231.08, 550.0], ["M9", 231.08, 556.0],
-  ["M9", 31.08, 594.0], ["M9", 31.08, 600.0], ["M9", 31.08, 606.0],
-  ["M9", 81.08, 594.0], ["M9", 81.08, 600.0], ["M9", 81.08, 606.0],
-  ["M9", 131.08, 594.0], ["M9", 131.08, 600.0], ["M9", 131.08, 606.0],
-  ["M9", 181.08, 594.0], ["M9", 181.08, 600.0], ["M9", 181.08, 606.0],
-  ["M9", 231.08, 594.0], ["M9", 231.08, 600.0], ["M9", 231.08, 606.0],
+  ["M9", 3.713, 44.0], ["M9", 3.713, 50.0], ["M9", 3.713, 56.0],
+  ["M9", 53.713, 44.0], ["M9", 53.713, 50.0], ["M9", 53.713, 56.0],
+  ["M9", 103.713, 44.0], ["M9", 103.713, 50.0], ["M9", 103.713, 56.0],
+  ["M9", 153.713, 44.0], ["M9", 153.713, 50.0], ["M9", 153.713, 56.0],
+  ["M9", 203.713, 44.0], ["M9", 203.713, 50.0], ["M9", 203.713, 56.0],
+  ["M9", 3.713, 94.0], ["M9", 3.713, 100.0], ["M9", 3.713, 106.0],
+  ["M9", 53.713, 94.0], ["M9", 53.713, 100.0], ["M9", 53.713, 106.0],
+  ["M9", 103.713, 94.0], ["M9", 103.713, 100.0], ["M9", 103.713, 106.0],
+  ["M9", 153.713, 94.0], ["M9", 153.713, 100.0], ["M9", 153.713, 106.0],
+  ["M9", 203.713, 94.0], ["M9", 203.713, 100.0], ["M9", 203.713, 106.0],
+  ["M9", 3.713, 144.0], ["M9", 3.713, 150.0], ["M9", 3.713, 156.0],
+  ["M9", 53.713, 144.0], ["M9", 53.713, 150.0], ["M9", 53.713, 156.0],
+  ["M9", 103.713, 144.0], ["M9", 103.713, 150.0], ["M9", 103.713, 156.0],
+  ["M9", 153.713, 144.0], ["M9", 153.713, 150.0], ["M9", 153.713, 156.0],
+  ["M9", 203.713, 144.0], ["M9", 203.713, 150.0], ["M9", 203.713, 156.0],
+  ["M9", 3.713, 194.0], ["M9", 3.713, 200.0], ["M9", 3.713, 206.0],
+  ["M9", 53.713, 194.0], ["M9", 53.713, 200.0], ["M9", 53.713, 206.0],
+  ["M9", 103.713, 194.0], ["M9", 103.713, 200.0], ["M9", 103.713, 206.0],
+  ["M9", 153.713, 194.0], ["M9", 153.713, 200.0], ["M9", 153.713, 206.0],
+  ["M9", 203.713, 194.0], ["M9", 203.713, 200.0], ["M9", 203.713, 206.0],
+  ["M9", 3.713, 244.0], ["M9", 3.713, 250.0], ["M9", 3.713, 256.0],
+  ["M9", 53.713, 244.0], ["M9", 53.713, 250.0], ["M9", 53.713, 256.0],
+  ["M9", 103.713, 244.0], ["M9", 103.713, 250.0], ["M9", 103.713, 256.0],
+  ["M9", 153.713, 244.0], ["M9", 153.713, 250.0], ["M9", 153.713, 256.0],
+  ["M9", 203.713, 244.0], ["M9", 203.713, 250.0], ["M9", 203.713, 256.0],
+  ["M9", 3.713, 294.0], ["M9", 3.713, 300.0], ["M9", 3.713, 306.0],
+  ["M9", 53.713, 294.0], ["M9", 53.713, 300.0], ["M9", 53.713, 306.0],
+  ["M9", 103.713, 294.0], ["M9", 103.713, 300.0], ["M9", 103.713, 306.0],
+  ["M9", 153.713, 294.0], ["M9", 153.713, 300.0], ["M9", 153.713, 306.0],
+  ["M9", 203.713, 294.0], ["M9", 203.713, 300.0], ["M9", 203.713, 306.0],
+  ["M9", 3.713, 344.0], ["M9", 3.713, 350.0], ["M9", 3.713, 356.0],
+  ["M9", 53.713, 344.0], ["M9", 53.713, 350.0], ["M9", 53.713, 356.0],
+  ["M9", 103.713, 344.0], ["M9", 103.713, 350.0], ["M9", 103.713, 356.0],
+  ["M9", 153.713, 344.0], ["M9", 153.713, 350.0], ["M9", 153.713, 356.0],
+  ["M9", 203.713, 344.0], ["M9", 203.713, 350.0], ["M9", 203.713, 356.0],
+  ["M9", 3.713, 394.0], ["M9", 3.713, 400.0], ["M9", 3.713, 406.0],
+  ["M9", 53.713, 394.0], ["M9", 53.713, 400.0], ["M9", 53.713, 406.0],
+  ["M9", 103.713, 394.0], ["M9", 103.713, 400.0], ["M9", 103.713, 406.0],
+  ["M9", 153.713, 394.0], ["M9", 153.713, 400.0], ["M9", 153.713, 406.0],
+  ["M9", 203.713, 394.0], ["M9", 203.713, 400.0], ["M9", 203.713, 406.0],
+  ["M9", 3.713, 444.0], ["M9", 3.713, 450.0], ["M9", 3.713, 456.0],
+  ["M9", 53.713, 444.0], ["M9", 53.713, 450.0], ["M9", 53.713, 456.0],
+  ["M9", 103.713, 444.0], ["M9", 103.713, 450.0], ["M9", 103.713, 456.0],
+  ["M9", 153.713, 444.0], ["M9", 153.713, 450.0], ["M9", 153.713, 456.0],
+  ["M9", 203.713, 444.0], ["M9", 203.713, 450.0], ["M9", 203.713, 456.0],
+  ["M9", 3.713, 494.0], ["M9", 3.713, 500.0], ["M9", 3.713, 506.0],
+  ["M9", 53.713, 494.0], ["M9", 53.713, 500.0], ["M9", 53.713, 506.0],
+  ["M9", 103.713, 494.0], ["M9", 103.713, 500.0], ["M9", 103.713, 506.0],
+  ["M9", 153.713, 494.0], ["M9", 153.713, 500.0], ["M9", 153.713, 506.0],
+  ["M9", 203.713, 494.0], ["M9", 203.713, 500.0], ["M9", 203.713, 506.0],
+  ["M9", 3.713, 544.0], ["M9", 3.713, 550.0], ["M9", 3.713, 556.0],
+  ["M9", 53.713, 544.0], ["M9", 53.713, 550.0], ["M9", 53.713, 556.0],
+  ["M9", 103.713, 544.0], ["M9", 103.713, 550.0], ["M9", 103.713, 556.0],
+  ["M9", 153.713, 544.0], ["M9", 153.713, 550.0], ["M9", 153.713, 556.0],
+  ["M9", 203.713, 544.0], ["M9", 203.713, 550.0], ["M9", 203.713, 556.0],
+  ["M9", 3.713, 594.0], ["M9", 3.713, 600.0], ["M9", 3.713, 606.0],
+  ["M9", 53.713, 594.0], ["M9", 53.713, 600.0], ["M9", 53.713, 606.0],
+  ["M9", 103.713, 594.0], ["M9", 103.713, 600.0], ["M9", 103.713, 606.0],
+  ["M9", 153.713, 594.0], ["M9", 153.713, 600.0], ["M9", 153.713, 606.0],
+  ["M9", 203.713, 594.0], ["M9", 203.713, 600.0], ["M9", 203.713, 606.0],
 ]
 
 # MACROS

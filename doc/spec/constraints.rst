@@ -62,7 +62,10 @@ Port delays count from the mean clock arrival at the level's own registers.
 Each file sources the sign-off helper and takes its reference from
 ``at_mean_arrival``, which gives the ideal clock edge before the clock tree is
 built and a reference register at the mean arrival after it. The files can
-therefore be read again after clock tree synthesis without a change.
+therefore be read again after clock tree synthesis without a change. The top's
+files choose the reference themselves when the partitions' registers are in the
+netlist too, as in the flat timing: those registers are left out of the mean,
+and the register nearest the mean of the top's own is taken.
 
 Top-level port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -38,6 +38,9 @@ export POST_CTS_TCL = $(PMA_FLOW)/pma_top/post_cts.tcl
 # In the partitions the flow's hold read within 8 ps of sign-off's, so 10 ps of margin serves; at
 # 25 ps the top's scan paths between clock branches alone needed more buffers than the top holds.
 export HOLD_SLACK_MARGIN = 10
+# With a setup target of zero, sign-off read one endpoint 1 ps short after the route ECO (fifth
+# full pass), so the top repairs setup to 10 ps.
+export SETUP_SLACK_MARGIN = 10
 
 # SCAN
 # The top's own chains take the scan ports that the partitions leave free, core_clk first.
