@@ -14,7 +14,10 @@ FLOW_B0_PERIOD := 941
 # router's session as its POST_DETAIL_ROUTE_TCL. The route stage clears the settings of other
 # stages from its environment, so the margins and the cells not to use reach it under names of
 # their own.
-FLOW_ECO_LEVELS := pma_top
+FLOW_ECO_LEVELS := pma_top pma_slice pma_fit
+# Levels that load SLVT (their config.mk) for the repairs after synthesis. Synthesis itself maps
+# to LVT and RVT only, so that SLVT goes only where a repair finds a failing path.
+FLOW_SLVT_LEVELS := pma_slice pma_fit
 
 # The platform's config.mk overwrites DONT_USE_CELLS, so the list is given on the command line.
 # DFFHQx4 has no scan twin: synthesis must map every flop to DFFHQN.
@@ -36,6 +39,8 @@ flow_args = DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   $(if $($(1)_SDC),PMA_COMMITTED_SDC="$(abspath $($(1)_SDC))") $($(1)_FLOW_ARGS)
 orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile $(call flow_args,$(1)) \
   NUM_CORES=$(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS))
+# $(1) level: synthesis leaves SLVT out where the level loads it
+orfs_synth = $(call orfs,$(1)) $(if $(filter $(1),$(FLOW_SLVT_LEVELS)),DONT_USE_CELLS="$(FLOW_DONT_USE) *_ASAP7_75t_SL")
 orfs_run = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/$(2).tcl RUN_LOG_NAME_STEM=$(2)
 
 # STAGE INPUTS
@@ -100,7 +105,7 @@ flow-run-$(1)-synth:
 	{ echo "# Written by flow/flow.mk from $(call flow_sdc,$(1)), scan_en and test_mode left free"; \
 	  sed -E '/^\s*set_case_analysis\s.*\b(scan_en|test_mode)\b/d' $(call flow_sdc,$(1)); } \
 	  > $(FLOW_BUILD)/$(1)/objects/$(1)_flow.sdc
-	$$(call orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth
+	$$(call orfs_synth,$(1)) do-yosys-canonicalize do-yosys do-1_synth
 	$$(call orfs,$(1)) do-synth-report > /dev/null
 
 flow-run-$(1)-floorplan:
