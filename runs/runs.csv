@@ -84,3 +84,11 @@ top fifth full pass (route before ECO),de96685,pma_top,5_2_route,980,-16.8,-24.0
 top fifth full pass (final after ECO),de96685,pma_top,6_final,980,-1.0,-1.0,10.0,0,0 router,35630,7080,Top: fifth full pass
 same run at 941 ps,de96685,pma_top,6_final,941,-40.0,-111.4,10.0,0,as above,35630,7080,Top: fifth full pass
 top fifth full pass sign-off,de96685,pma_top,signoff,980,-1.0,-1.0,4.6,0,0 judged on 333 of 1664 windows,35630,7080,Top: fifth full pass
+top sixth full pass (global route),554c041,pma_top,5_1_grt,980,-11.9,-40.8,9.5,0,not routed,36375,7132,Top: sixth full pass (stopped in the route ECO)
+top sixth full pass (route before ECO; stopped in the ECO for memory),554c041,pma_top,5_2_route,980,5.3,0,-10.1,0,0 router,36375,7132,Top: sixth full pass (stopped in the route ECO)
+slice with SLVT in the repairs (final after ECO),845e5a7,pma_slice,6_final,980,-2.6,-16.1,12.5,0,0 router,38521,4843,Partitions: SLVT in the repairs and the route ECO
+same run at 941 ps,845e5a7,pma_slice,6_final,941,-29.5,-1783.6,12.5,0,as above,38521,4843,Partitions: SLVT in the repairs and the route ECO
+slice with SLVT in the repairs sign-off,845e5a7,pma_slice,signoff,980,-1.8,-9.5,14.1,0,0 judged on 39 of 195 windows,38521,4843,Partitions: SLVT in the repairs and the route ECO
+fit engine with SLVT in the repairs (final after ECO),845e5a7,pma_fit,6_final,980,0.0,0,16.8,0,0 router,43661,5856,Partitions: SLVT in the repairs and the route ECO
+same run at 941 ps,845e5a7,pma_fit,6_final,941,-25.4,-3052.6,16.8,0,as above,43661,5856,Partitions: SLVT in the repairs and the route ECO
+fit engine with SLVT in the repairs sign-off,845e5a7,pma_fit,signoff,980,0.6,0,16.8,0,0 judged on 36 of 98 windows,43661,5856,Partitions: SLVT in the repairs and the route ECO

@@ -1,5 +1,5 @@
 Top: power grid trials on the fifth pass, and the flat port reference
-====================================================================
+=====================================================================
 
 The fifth full pass ("Top: fifth full pass") left the top's static drop at
 4.56% on VDD and 3.83% on VSS, against 2%, at the slices' supply pins. We

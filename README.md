@@ -20,38 +20,47 @@ M3 wiring in the strips and channels.
 
 ## Status
 
-Every level has been taken to GDS and run through sign-off in full. Nothing is
-signed off yet: each level ends in SIGNOFF OPEN or FAIL, and every open item
-stands in `signoff/pending` with its figure.
+Every level has been taken to GDS and run through sign-off in full. The fit
+engine is signed off (SIGNOFF PASS, flow of commit 845e5a7); the slice and the
+top are not, and every open item stands in `signoff/pending` with its figure.
 
-- Slice (`runs/first_full_pass.rst`, rebuilt from the committed flow in the
-  fifth top pass, `runs/top_fifth_pass.rst`): setup -62.8 ps at SS and hold
-  -3.9 ps.
-  Three different attempts at its setup are recorded in
-  `runs/slice_tree_trials.rst`; none is in the flow, and the miss stays open.
-- Fit engine (`runs/fit_second_pass.rst`): setup -11.3 ps.
-- Top, fifth full pass (`runs/top_fifth_pass.rst`; flow of commit de96685:
-  port registers held near their clock's mean at both corners in the tree
-  step and the route ECO, shared delay buffers for the clock gates on one
-  leaf, and a buffer at every output port far from its driver): port
-  register skew and slew now pass in sign-off, routing and LVS clean, hold
-  met at every corner and mode (+4.6 ps). Open: setup -1.0 ps at SS on one endpoint,
-  static drop 4.56% on VDD and 3.83% on VSS at the slices' supply pins
-  against 2% (the fourth pass's 1.69% and 2.19% left the partitions' power
-  out, because its run had no partition run beside it), and the partitions.
-  DRC (run apart) finds no marker in the rules that sign-off judges, on the
-  333 of the die's 1,664 windows that it draws.
-  Gate-level simulation, equivalence, crossings, coverage, mutants and the
-  other checks pass. The earlier passes' records stay in `runs/`.
-- Our own checks on the three routed levels (top of the fifth pass):
-  channels, reserved M7 tracks, SLVT share, utilization, clock propagation
-  and the scan flush of all 33 top chains (29,636 flops) pass; the timing
-  across the levels fails: setup -60.5 ps at SS, worst on the slices' own
-  path, and hold -18.5 ps at FF, only at the first flop of three top chains
-  from their `scan_in` ports, whose input delay the flat session counts from
-  the mean clock arrival over all three levels.
+- Top, fifth full pass (`runs/top_fifth_pass.rst`; flow of commit de96685)
+  is the latest top with a final database and a sign-off run: routing, LVS,
+  port register skew and slew pass, hold met (+4.6 ps); open: setup -1.0 ps
+  at SS on one endpoint, static drop 4.56% on VDD and 3.83% on VSS at the
+  slices' supply pins against 2%, and the partitions. DRC (run apart) finds
+  no marker in the rules that sign-off judges, on the 333 of the die's 1,664
+  windows that it draws.
+- Top power grid (commit 554c041, `runs/top_grid_trials.rst`): M8 and M9 are
+  2 um wide on a 10 um pitch, one bump column of each rail stands on the line
+  where sign-off draws the slices' current, and the strip's M5 straps are
+  phased beside the slices' west edge. Trials on the fifth pass's database
+  read 1.15% and 1.34% against 4.20% and 3.55%.
+- Top, sixth full pass (`runs/top_sixth_pass.rst`; flow of commit 554c041)
+  stopped in the route stage's ECO, killed by the kernel for memory while two
+  partition builds ran beside it. Before the ECO: setup +5.3 ps, hold -10.1
+  ps, 0 routing violations. The IR analysis of the grid trials on that routed
+  database read 1.15% on VDD and 1.35% on VSS (not a sign-off run). After
+  routing, port registers of `core_clk` stood up to 58.2 ps after the mean,
+  against sign-off's 49 ps, which the port register step could not mend.
+- Timing across the levels: the top's SDCs now take their port reference
+  among the top's own registers when the partitions' netlists are read too,
+  as the constraints specify (commit 554c041). On the fifth pass's netlists
+  hold then passes (+1.6 ps at FF in func, +2.9 ps in shift); setup stays at
+  -60.5 ps, the slices' own path.
+- Partitions (commit 845e5a7, `runs/partition_slvt.rst`): SLVT is loaded
+  for every repair after synthesis, which still maps to LVT and RVT, and both
+  partitions end their route stage with the ECO. Built from synthesis in a
+  folder of their own and signed off there: the fit engine gives SIGNOFF PASS
+  (setup +0.6 ps, hold +16.8 ps, 2.4% SLVT); the slice misses setup by
+  1.8 ps on 8 endpoints from the `ctl_shift` inputs, hold met (+14.1 ps),
+  4.5% SLVT, and its record check reads against the figures of the slice
+  built before. Before, without SLVT, they missed by -62.8 ps and -11.3 ps
+  (`runs/first_full_pass.rst`, `runs/fit_second_pass.rst`, and the three
+  attempts of `runs/slice_tree_trials.rst`). No top has been built from these
+  partitions yet; `make` rebuilds both and then the top.
 
-RTL freeze is declared at this commit: from here on an RTL change needs a
+RTL freeze was declared at commit c14c453: from then on an RTL change needs a
 reason from a report, a review or a failing test. The outlines are frozen with
 it (specification, section "Outlines at RTL freeze"):
 
@@ -63,8 +72,9 @@ it (specification, section "Outlines at RTL freeze"):
 
 The top's figures come from its fifth full pass, built with the flow of
 commit de96685 at eight threads and signed off with the configuration of that
-commit; its pending list was brought up to date by the commit that records
-the run.
+commit. The partitions' figures come from builds with the flow of commit
+845e5a7 at four threads. The sixth top pass (commit 554c041) stopped before
+its final database.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -73,24 +83,24 @@ the run.
 | Testbench runs | all pass | 10 of 10 | `signoff run --only bench` | b3b33ee |
 | Line and branch coverage | 90% | top 99.5% and 98.9%, slice 98.3% and 96.8%, fit engine 98.5% and 96.7% | `signoff run` coverage, in CI | b3b33ee |
 | Mutants | sign-off's bars | pass at every level (90% killed); survivors written up in the verification notes | `signoff run` mutants | b3b33ee |
-| Slice sign-off, routed | SIGNOFF PASS | SIGNOFF OPEN: setup -62.8 ps, hold -3.9 ps; every other check passes | `signoff run signoff/pma_slice.toml` on the slice rebuilt for the top's fifth pass | 8cda84a |
-| Fit engine sign-off, routed | SIGNOFF PASS | SIGNOFF OPEN: setup -11.3 ps, hold +12.7 ps; every other check passes | `signoff run signoff/pma_fit.toml`, `runs/fit_second_pass.rst`, the same on the fit engine rebuilt for the top's fifth pass | b3b33ee, 8cda84a |
+| Slice sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL: setup -1.8 ps at SS (8 endpoints, listed as pending), hold +14.1 ps, record against the earlier slice's figures; every other check passes | `signoff run signoff/pma_slice.toml` on the slice built from synthesis, `runs/partition_slvt.rst` | 845e5a7 |
+| Fit engine sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +0.6 ps, hold +16.8 ps, 27 checks pass | `signoff run signoff/pma_fit.toml` on the fit engine built from synthesis, `runs/partition_slvt.rst` | 845e5a7 |
 | Top sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL on slack (setup -1.0 ps at SS, one endpoint, since listed as pending) and on the removed rows for port skew and slew, which no longer fail; open: IR, partitions; hold met; 23 checks pass | `signoff run signoff/pma_top.toml --record` (every check but DRC), `runs/top_fifth_pass.rst` | de96685 |
 | Top clock tree | balanced, hold met | hold +9.9 ps at FF after the tree and global route, -7.8 ps after routing, +10.0 ps after the ECO; 7 + 553 balancing buffers; port registers within the limit at every corner in sign-off | `runs/top_fifth_pass.rst` | de96685 |
-| Setup at 941 ps (B0), routed | reported | slice -102.3 ps, fit engine -50.3 ps, top -40.0 ps (TNS -111.4 ps) | first full pass, fit second pass, top fifth full pass | bee11a7, b3b33ee, de96685 |
-| Timing across the levels | met in both modes | setup -60.5 ps (the slices' own path), hold -18.5 ps at FF at three top chains' first flops from `scan_in` | `make signoff-checks` | de96685 |
+| Setup at 941 ps (B0), routed | reported | slice -29.5 ps, fit engine -25.4 ps (flow, extracted), top -40.0 ps (TNS -111.4 ps) | partitions of `runs/partition_slvt.rst`, top fifth full pass | 845e5a7, de96685 |
+| Timing across the levels | met in both modes | setup -60.5 ps (the slices' own path, partitions before SLVT), hold met (+1.6 ps at FF) with the port reference of the constraints | `make check-flat-timing-pma_top` on the fifth pass | 554c041 |
 | Slice utilization over the rows, placed | 52% | 52.0% | own utilization check | bee11a7 |
 | Fit engine utilization over the rows, placed | 58% | 58.5% | own utilization check | b3b33ee |
 | Channels between partitions | at most 12 um | 11.83 to 11.96 um | own channel check on the routed top | de96685 |
 | Reserved M7 tracks | no top shape | none on 1,318 reserved tracks | own check on the routed top | de96685 |
-| Static IR drop | 1% per partition, 2% top | slice 0.68%, fit engine 0.31%, top 4.56% on VDD and 3.83% on VSS at the slices' supply pins | `signoff run` ir | b3b33ee, de96685 |
-| SLVT share | at most 32% (20% planned) | 0% at every level | own check | de96685 |
+| Static IR drop | 1% per partition, 2% top | slice and fit engine pass (`signoff run` ir); top 4.56% on VDD and 3.83% on VSS (fifth pass, sign-off); the new grid read 1.15% and 1.35% in the same analysis on the sixth pass's routed database, not a sign-off run | `signoff run` ir, `runs/top_sixth_pass.rst` | 845e5a7, de96685, 554c041 |
+| SLVT share | at most 32% (20% planned) | slice 4.5%, fit engine 2.4%, top 0% | own check | 845e5a7, de96685 |
 | Scan chains | every chain flushes | 33 top chains, 29,636 flops, at the routed netlists | `make pma_top-scan-shift SCAN_SOURCE=6_final` | de96685 |
 | DRC, LVS | clean | slice and fit engine clean; top: LVS clean, DRC clean in the judged rules on 333 of 1,664 windows (104,233 markers in 19 unjudged stock rules) | `signoff run` drc, lvs | b3b33ee, de96685 |
 
 Timing rests on the SRAM macros' typical-only model with a 10% derate, so it
-is an estimate. The slice's RTL and layout are those of the first full pass;
-only the top's RTL, which its testbench runs include, changed since. The
+is an estimate. The slice's RTL is that of the first full pass; only the
+top's RTL, which its testbench runs include, changed since. The
 partitions are built on four threads and the top on eight; a level's results
 repeat only at its own count.
 
@@ -98,10 +108,13 @@ repeat only at its own count.
 
 | Level | Estimate | Synthesized | Placed |
 |---|---|---|---|
-| `pma_slice` (each) | 21,000 | 29,655 | 32,670 |
-| `pma_fit` | 20,000 | 36,254 | 36,137 |
+| `pma_slice` (each) | 21,000 | 29,869 | 31,959 |
+| `pma_fit` | 20,000 | 35,824 | 36,054 |
 | `pma_top` (own cells) | 12,000 | 26,722 | 28,064 |
-| Total | 116,000 | 181,596 | 194,881 |
+| Total | 116,000 | 182,022 | 191,954 |
+
+The partitions' counts come from their builds with the flow of commit 845e5a7,
+the top's from its fifth full pass.
 
 `NUM_SLOTS` is 6, the value in the accepted range of 6 to 12 that brings the
 total nearest 116,000 cells, since every value gives more than the estimate.
@@ -143,8 +156,8 @@ Other targets:
 - `make <level>-place`, `-cts`, `-route`, `-final`, `-abstract` (and `make
   place`, `cts`, `route`, `final` for every level): the flow stage by stage,
   each redone only when the content of its inputs changed; `make
-  <level>-outline` prints the outline that the placed area asks for. The
-  top's route stage ends with an ECO on the routed database
+  <level>-outline` prints the outline that the placed area asks for. Every
+  level's route stage ends with an ECO on the routed database
   (`flow/common/route_eco.tcl`; its log lines `ECO before`, `ECO first` and,
   where hold still misses after one round, `ECO second`).
 - `make signoff`: every level to GDS, `signoff run` on each level into
