@@ -3,7 +3,8 @@
 # group means agree at the fast one: in the fourth full pass 34 result registers arrived 116 ps
 # late at SS behind a repair buffer on one branch of the tree. A late port register moves to the
 # nearest leaf net behind the same clock gate whose registers arrive near the mean at every corner,
-# and early ones get a buffer of the tree's kind ahead of them. The clock tree step runs this in
+# and early ones get a buffer of the tree's kind ahead of them. A late register with no such leaf
+# near it moves earlier with its whole branch (pma_bypass_stages). The clock tree step runs this in
 # rounds on wires estimated from placement, and the route stage's ECO once more on its extraction.
 source /opt/signoff/sdc.tcl
 
@@ -85,6 +86,126 @@ proc pma_deviation {corners means} {
   return $worst
 }
 
+proc pma_clock_input {inst} {
+  set cell [[$inst getMaster] getName]
+  if {[string match ICG* $cell]} {
+    return [$inst findITerm CLK]
+  } elseif {[regexp {^(BUF|HB|INV|CKINV)} $cell]} {
+    return [$inst findITerm A]
+  }
+  return NULL
+}
+
+# the cells driving the clock pin iterm, nearest first, up to a port or a cell of another kind
+proc pma_clock_ancestors {iterm} {
+  set found {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} break
+    lappend found $driver
+    set input [pma_clock_input $driver]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $found
+}
+
+proc pma_pin_arrivals {iterm clock} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals $clock]} {
+    return {}
+  }
+  return [dict get $arrivals $clock]
+}
+
+# BRANCH BYPASS
+# After routing, whole branches of the tree read late at the slow corner where no leaf nearby is
+# better (sixth full pass: 102 of 149 port registers of core_clk 30 to 58 ps late, most of them
+# behind twelve balancing buffers in a row). For a late register the nearest buffer above it that
+# drives a single pin is taken out, and its load joins the buffer's input net, when every port
+# register below then lands nearer the mean at every corner by the arrivals measured now. Returns
+# the late registers left as they were.
+proc pma_bypass_stages {clock means registers ports late} {
+  set below [dict create]
+  set ancestors [dict create]
+  dict for {name entry} $registers {
+    set chain [pma_clock_ancestors [lindex $entry 0]]
+    dict set ancestors $name $chain
+    foreach inst $chain {
+      dict lappend below [$inst getName] $name
+    }
+  }
+
+  set moved [dict create]
+  set left {}
+  foreach name $late {
+    if {[dict exists $moved $name]} continue
+    set done 0
+    foreach inst [dict get $ancestors $name] {
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} continue
+
+      # a branch holding a register moved this round is left for the next one
+      set sinks [dict get $below [$inst getName]]
+      set clash 0
+      foreach sink $sinks {
+        if {[dict exists $moved $sink]} {
+          set clash 1
+        }
+      }
+      if {$clash} break
+
+      set load [lindex $loads 0]
+      set after [pma_pin_arrivals $load $clock]
+      set before [pma_pin_arrivals [$inst findITerm A] $clock]
+      if {[dict size $after] == 0 || [dict size $before] == 0} continue
+      set old 0.0
+      set new 0.0
+      foreach sink $sinks {
+        if {![dict exists $ports $sink]} continue
+        dict for {corner time} [lindex [dict get $registers $sink] 1] {
+          set offset [expr {$time - [dict get $means $corner]}]
+          set saved [expr {[dict get $after $corner] - [dict get $before $corner]}]
+          set old [expr {max($old, abs($offset))}]
+          set new [expr {max($new, abs($offset - $saved))}]
+        }
+      }
+      if {$new >= $old - 2e-12} continue
+
+      utl::info FLW 976 [format "%s taken out above %s on %s: %d registers below it, port registers %.1f ps from the mean at most, %.1f ps expected" \
+        [$inst getName] $name $clock [llength $sinks] [expr {$old * 1e12}] [expr {$new * 1e12}]]
+      foreach sink $sinks {
+        dict set moved $sink 1
+      }
+      set input_net [[$inst findITerm A] getNet]
+      $load disconnect
+      $load connect $input_net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set done 1
+      break
+    }
+    if {!$done && ![dict exists $moved $name]} {
+      lappend left $name
+    }
+  }
+  return $left
+}
+
 # One round over every clock; returns the number of registers over the tolerance, and changes
 # them where apply is set.
 proc pma_port_round {block ports buffer label tolerance apply} {
@@ -119,6 +240,7 @@ proc pma_port_round {block ports buffer label tolerance apply} {
     }
 
     set early [dict create]
+    set leafless {}
     set worst 0.0
     set count 0
     dict for {name entry} $registers {
@@ -152,13 +274,20 @@ proc pma_port_round {block ports buffer label tolerance apply} {
         }
       }
       if {$best eq ""} {
-        utl::warn FLW 975 [format "%s on %s is %.1f ps late and no leaf behind its clock gate near it arrives near the mean" \
-          $name $clock [expr {$offset * 1e12}]]
+        lappend leafless [list $name $offset]
         continue
       }
       dict incr room [$best getName] -1
       $iterm disconnect
       $iterm connect $best
+    }
+
+    if {[llength $leafless] > 0} {
+      set order [lmap item [lsort -real -decreasing -index 1 $leafless] {lindex $item 0}]
+      foreach name [pma_bypass_stages $clock $means $registers $ports $order] {
+        utl::warn FLW 975 [format "%s on %s is late and neither a leaf near it nor a buffer above it brings it near the mean" \
+          $name $clock]
+      }
     }
 
     dict for {name loads} $early {
