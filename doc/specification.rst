@@ -614,8 +614,13 @@ Clock trees
   mean, and an early one gets a tree buffer ahead of it. The groups are
   balanced on their means at the fast corner only, and in the fourth full pass
   34 result flops behind a repair buffer on one long branch arrived 116 ps
-  after the mean at the slow corner. The route stage's ECO checks the port
-  registers once more on its extraction.
+  after the mean at the slow corner. Where no such leaf lies within 30 um, the
+  register's whole branch is moved earlier instead: the nearest buffer above
+  it that drives a single pin is taken out, if every port register below then
+  lands nearer the mean at both corners. After routing in the sixth full pass,
+  102 result and dispatch flops stood 30 to 58 ps late behind a chain of
+  twelve delay buffers, with no better leaf near them. The route stage's ECO
+  checks the port registers once more on its extraction.
 - Macro clock pins are taken off the tree before clock tree synthesis and hung
   on the register tree after, so the macros are not clocked early on a tree of
   their own.
