@@ -1,28 +1,28 @@
 name,figure,value
-pma_fit,cell_area_um2,5881.16
+pma_fit,cell_area_um2,5856.04
 pma_fit,core_area_um2,8865.34
 pma_fit,die_area_um2,9299.94
 pma_fit,excepted_endpoints,0
 pma_fit,exceptions,4
-pma_fit,hold_slack_ns,0.012734
+pma_fit,hold_slack_ns,0.016776
 pma_fit,period_ns,0.98
-pma_fit,power_mw,8.96021
-pma_fit,setup_slack_ns,-0.011313
-pma_fit,synth_cells,36254
+pma_fit,power_mw,8.87827
+pma_fit,setup_slack_ns,0.000566
+pma_fit,synth_cells,35824
 pma_fit,timed_endpoints,21082
-pma_fit,wire_length_um,130816
-pma_slice,cell_area_um2,4954.84
+pma_fit,wire_length_um,128325
+pma_slice,cell_area_um2,4842.73
 pma_slice,core_area_um2,17378
 pma_slice,die_area_um2,17959.1
 pma_slice,excepted_endpoints,0
 pma_slice,exceptions,4
-pma_slice,hold_slack_ns,-0.00443
+pma_slice,hold_slack_ns,0.014147
 pma_slice,period_ns,0.98
-pma_slice,power_mw,43.3265
-pma_slice,setup_slack_ns,-0.063295
+pma_slice,power_mw,43.2678
+pma_slice,setup_slack_ns,-0.001845
 pma_slice,synth_cells,29869
 pma_slice,timed_endpoints,15722
-pma_slice,wire_length_um,182255
+pma_slice,wire_length_um,179019
 pma_top,bench_symbol_cycles,513
 pma_top,cell_area_um2,7080.27
 pma_top,core_area_um2,158508
