@@ -589,6 +589,15 @@ Clock trees
 - The top's tree feeds its own flops and its two macros. The partition clock
   pins are fed from the clock port by a buffered net of their own, because
   within the top's tree they arrived 400 to 500 ps after the root.
+- The top's tree builder places its branches without regard to the slice
+  column. No horizontal layer crosses the slices (they block M1 to M6, and M7
+  runs north to south), so a tree net from one strip to the other can only
+  pass through a channel between two slices. Every such net is cut after the
+  tree is built: two tree buffers stand at the two ends of the channel nearest
+  to the net, and the loads on the far side hang on the second. Left to the
+  global router, one such net in the seventh full pass went 80 um out of its
+  way through the west strip and took 89 fF, and the east strip's flops were
+  clocked 450 ps late.
 - At the top, the delay that every group of a clock on the top's tree needs
   goes in once, as a chain of buffers between the clock port and the root of
   the tree; the partitions' own net branches off ahead of it. Put in at each

@@ -1,3 +1,121 @@
+# TREE NETS ACROSS THE SLICE COLUMN
+# The slices block M1 to M6 and M7 runs north to south, so a tree net from one strip to the other
+# can only cross in a channel between two slices. The tree builder ignores this: in the seventh
+# full pass the global router took the branch from (43, 247) in the west strip to (192, 241) in
+# the east strip 80 um north through the west strip and the channel, 89 fF of wire in steps of M4
+# and M5, and the east strip's registers arrived 450 ps late. Such a net now crosses between two
+# buffers of the tree's kind at the ends of the channel nearest to it.
+proc pma_cross_column {block} {
+  set buffer_master ""
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      set buffer_master [$inst getMaster]
+      break
+    }
+  }
+
+  # the column's sides and the channels between its slices
+  set west ""
+  set east ""
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match u_slice* [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {$west eq "" || [$box xMin] < $west} {
+      set west [$box xMin]
+    }
+    if {$east eq "" || [$box xMax] > $east} {
+      set east [$box xMax]
+    }
+    lappend spans [list [$box yMin] [$box yMax]]
+  }
+  set channels {}
+  set spans [lsort -integer -index 0 $spans]
+  for {set index 1} {$index < [llength $spans]} {incr index} {
+    lappend channels [expr {([lindex $spans $index-1 1] + [lindex $spans $index 0]) / 2}]
+  }
+  if {[llength $channels] == 0} {
+    utl::error FLW 978 "no channel between slices found for the tree's crossings"
+  }
+
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set crossed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {$driver_x > $west && $driver_x < $east} continue
+    set far {}
+    set far_y 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      if {($driver_x < $west && $x > $east) || ($driver_x > $east && $x < $west)} {
+        lappend far $iterm
+        incr far_y $y
+      }
+    }
+    if {[llength $far] == 0} continue
+    set far_y [expr {$far_y / [llength $far]}]
+
+    set channel ""
+    foreach y $channels {
+      set detour [expr {abs($y - $driver_y) + abs($y - $far_y)}]
+      if {$channel eq "" || $detour < $best} {
+        set channel $y
+        set best $detour
+      }
+    }
+    set west_x [expr {$west - [$buffer_master getWidth] - $site_width}]
+    set east_x [expr {$east + $site_width}]
+    if {$driver_x < $west} {
+      set near_x $west_x
+      set far_x $east_x
+    } else {
+      set near_x $east_x
+      set far_x $west_x
+    }
+
+    set name [$net getName]
+    set near_buffer [odb::dbInst_create $block $buffer_master clkbuf_cross_near_$crossed]
+    set far_buffer [odb::dbInst_create $block $buffer_master clkbuf_cross_far_$crossed]
+    set channel_net [odb::dbNet_create $block clknet_cross_$crossed]
+    set far_net [odb::dbNet_create $block clknet_cross_far_$crossed]
+    $channel_net setSigType CLOCK
+    $far_net setSigType CLOCK
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    [$near_buffer findITerm A] connect $net
+    [$near_buffer findITerm Y] connect $channel_net
+    [$far_buffer findITerm A] connect $channel_net
+    [$far_buffer findITerm Y] connect $far_net
+    $near_buffer setLocation $near_x $channel
+    $near_buffer setPlacementStatus PLACED
+    $far_buffer setLocation $far_x $channel
+    $far_buffer setPlacementStatus PLACED
+    utl::info FLW 979 [format "%s crosses the slice column in the channel at y %.1f um, %d loads behind it" \
+      $name [expr {double($channel) / [$block getDbUnitsPerMicron]}] [llength $far]]
+    incr crossed
+  }
+  return $crossed
+}
+
+set block [ord::get_db_block]
+if {[pma_cross_column $block] > 0} {
+  detailed_placement
+}
+
+
 # PARTITION CLOCK NET
 # Each clock's partition pins hang on a net of their own, driven by a buffer beside the clock
 # port and buffered along its length like the tree's long wires. Within the top's tree they were
