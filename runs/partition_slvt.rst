@@ -97,5 +97,12 @@ checks on the new databases: SLVT 4.5% of the slice's cells (1,729 of 38,521)
 and 2.4% of the fit engine's (1,027 of 43,661), utilization over the rows
 51.2% and 58.3%.
 
-The top of this session was built with the partitions of the fifth pass, so
-the new partitions are not yet in any top.
+The top of this session was built with the partitions of the fifth pass.
+
+Both partitions were later built again in the main build folder with the
+same flow and signed off with ``--record``. The fit engine's build repeated
+the figures above exactly, and gave SIGNOFF PASS. The slice's results were
+taken over from the build above, whose inputs are those of the main build,
+and gave SIGNOFF OPEN with the same -1.8 ps ("Slice: setup on the input port
+paths"). The seventh top pass is the first built on these partitions; it
+stopped at the global route ("Top: seventh full pass").

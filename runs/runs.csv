@@ -92,3 +92,11 @@ slice with SLVT in the repairs sign-off,845e5a7,pma_slice,signoff,980,-1.8,-9.5,
 fit engine with SLVT in the repairs (final after ECO),845e5a7,pma_fit,6_final,980,0.0,0,16.8,0,0 router,43661,5856,Partitions: SLVT in the repairs and the route ECO
 same run at 941 ps,845e5a7,pma_fit,6_final,941,-25.4,-3052.6,16.8,0,as above,43661,5856,Partitions: SLVT in the repairs and the route ECO
 fit engine with SLVT in the repairs sign-off,845e5a7,pma_fit,signoff,980,0.6,0,16.8,0,0 judged on 36 of 98 windows,43661,5856,Partitions: SLVT in the repairs and the route ECO
+top seventh full pass (stopped in the global route repair),31fb180,pma_top,5_1_grt,980,-533.1,-35828.5,-475.6,0,not routed,34202,6971,Top: seventh full pass (stopped at the global route)
+top with the channel buffers,0f52222,pma_top,4_cts,980,0.0,0,9.7,not routed,not routed,34139,6957,Top: seventh full pass (stopped at the global route)
+same database after the global route and its repair,0f52222,pma_top,5_1_grt,980,-4.5,-43.7,7.1,0,not routed,34874,7022,Top: seventh full pass (stopped at the global route)
+slice with SLVT in the repairs sign-off again in the main build (--record),845e5a7,pma_slice,signoff,980,-1.8,-9.5,14.1,0,0 judged on 39 of 195 windows,38521,4843,Slice: setup on the input port paths
+fit engine with SLVT in the repairs sign-off again in the main build (--record),845e5a7,pma_fit,signoff,980,0.6,0,16.8,0,0 judged on 36 of 98 windows,43661,5856,Partitions: SLVT in the repairs and the route ECO
+slice with setup repaired to 10 ps (stopped in the route ECO),31fb180,pma_slice,5_2_route,980,-27.2,-27.2,-4.6,0,not finished,38545,,Slice: setup on the input port paths
+slice with unbuffer in the route ECO (trial on 99af361; not committed),99af361,pma_slice,5_2_route,980,2.3,0,9.6,0,not finished,38521,,Slice: setup on the input port paths
+slice with hold repaired to 10 ps (trial on 99af361; stopped in the route ECO; not committed),99af361,pma_slice,5_2_route,980,-32.7,-32.7,-3.5,0,not finished,34738,,Slice: setup on the input port paths

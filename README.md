@@ -24,6 +24,18 @@ Every level has been taken to GDS and run through sign-off in full. The fit
 engine is signed off (SIGNOFF PASS, flow of commit 845e5a7); the slice and the
 top are not, and every open item stands in `signoff/pending` with its figure.
 
+- Partitions (flow of commit 845e5a7, `runs/partition_slvt.rst`): SLVT is
+  loaded for every repair after synthesis, which still maps to LVT and RVT,
+  and both partitions end their route stage with the ECO. Built again in the
+  main build folder and signed off with `--record`: the fit engine gives
+  SIGNOFF PASS (setup +0.6 ps, hold +16.8 ps, 2.4% SLVT); the slice gives
+  SIGNOFF OPEN, setup -1.8 ps on 8 input port paths, hold +14.1 ps, 4.5% SLVT.
+- Slice input port paths (`runs/slice_input_paths.rst`): the input port
+  registers sit on free-tree leaves 60 to 81 ps behind their parent at FF, so
+  their paths carry hold buffers that setup then misses by. A setup target of
+  10 ps, buffer removal in the route ECO and a hold target of 10 ps read
+  -27.2 ps, +2.3 ps (the same moves) and -32.7 ps after the route ECO; none
+  was kept. The next attempt moves those registers near the clock's mean.
 - Top, fifth full pass (`runs/top_fifth_pass.rst`; flow of commit de96685)
   is the latest top with a final database and a sign-off run: routing, LVS,
   port register skew and slew pass, hold met (+4.6 ps); open: setup -1.0 ps
@@ -35,30 +47,29 @@ top are not, and every open item stands in `signoff/pending` with its figure.
   2 um wide on a 10 um pitch, one bump column of each rail stands on the line
   where sign-off draws the slices' current, and the strip's M5 straps are
   phased beside the slices' west edge. Trials on the fifth pass's database
-  read 1.15% and 1.34% against 4.20% and 3.55%.
+  read 1.15% and 1.34% against 4.20% and 3.55%; the IR analysis on the sixth
+  pass's routed database read 1.15% and 1.35% (not a sign-off run).
 - Top, sixth full pass (`runs/top_sixth_pass.rst`; flow of commit 554c041)
   stopped in the route stage's ECO, killed by the kernel for memory while two
-  partition builds ran beside it. Before the ECO: setup +5.3 ps, hold -10.1
-  ps, 0 routing violations. The IR analysis of the grid trials on that routed
-  database read 1.15% on VDD and 1.35% on VSS (not a sign-off run). After
-  routing, port registers of `core_clk` stood up to 58.2 ps after the mean,
-  against sign-off's 49 ps, which the port register step could not mend.
-- Timing across the levels: the top's SDCs now take their port reference
-  among the top's own registers when the partitions' netlists are read too,
-  as the constraints specify (commit 554c041). On the fifth pass's netlists
-  hold then passes (+1.6 ps at FF in func, +2.9 ps in shift); setup stays at
-  -60.5 ps, the slices' own path.
-- Partitions (commit 845e5a7, `runs/partition_slvt.rst`): SLVT is loaded
-  for every repair after synthesis, which still maps to LVT and RVT, and both
-  partitions end their route stage with the ECO. Built from synthesis in a
-  folder of their own and signed off there: the fit engine gives SIGNOFF PASS
-  (setup +0.6 ps, hold +16.8 ps, 2.4% SLVT); the slice misses setup by
-  1.8 ps on 8 endpoints from the `ctl_shift` inputs, hold met (+14.1 ps),
-  4.5% SLVT, and its record check reads against the figures of the slice
-  built before. Before, without SLVT, they missed by -62.8 ps and -11.3 ps
-  (`runs/first_full_pass.rst`, `runs/fit_second_pass.rst`, and the three
-  attempts of `runs/slice_tree_trials.rst`). No top has been built from these
-  partitions yet; `make` rebuilds both and then the top.
+  partition builds ran beside it. After routing, port registers of `core_clk`
+  stood up to 58.2 ps after the mean, against sign-off's 49 ps.
+- Top, seventh full pass (`runs/top_seventh_pass.rst`; flow of commit
+  31fb180, partitions of commit 845e5a7): the port register step now moves a
+  late register with no good leaf near it earlier with its whole branch, and
+  at the clock tree the farthest port register went from 76.7 ps to 24.3 ps.
+  The pass stopped at the global route: a tree net from the west strip to the
+  east strip found no horizontal layer over the slices, went 80 um out of its
+  way to a channel, and the east strip's flops were clocked 450 ps late
+  (setup -579 ps, hold -476 ps). Commit 0f52222 cuts such nets with two tree
+  buffers at the ends of the nearest channel. On the same placement the global
+  route then read setup -4.5 ps, hold +7.1 ps and no overflow; its detailed
+  routing was stopped at the end of the session, so no top has yet been
+  routed with the new partitions.
+- Timing across the levels: the top's SDCs take their port reference among
+  the top's own registers when the partitions' netlists are read too, as the
+  constraints specify (commit 554c041). On the fifth pass's netlists hold
+  passes (+1.6 ps at FF in func, +2.9 ps in shift); setup stays at -60.5 ps,
+  the old slices' own path.
 
 RTL freeze was declared at commit c14c453: from then on an RTL change needs a
 reason from a report, a review or a failing test. The outlines are frozen with
@@ -73,8 +84,9 @@ it (specification, section "Outlines at RTL freeze"):
 The top's figures come from its fifth full pass, built with the flow of
 commit de96685 at eight threads and signed off with the configuration of that
 commit. The partitions' figures come from builds with the flow of commit
-845e5a7 at four threads. The sixth top pass (commit 554c041) stopped before
-its final database.
+845e5a7 at four threads, signed off with `--record` at commit e17e793. The
+sixth and seventh top passes (commits 554c041 and 31fb180) stopped before
+their final databases.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -83,8 +95,8 @@ its final database.
 | Testbench runs | all pass | 10 of 10 | `signoff run --only bench` | b3b33ee |
 | Line and branch coverage | 90% | top 99.5% and 98.9%, slice 98.3% and 96.8%, fit engine 98.5% and 96.7% | `signoff run` coverage, in CI | b3b33ee |
 | Mutants | sign-off's bars | pass at every level (90% killed); survivors written up in the verification notes | `signoff run` mutants | b3b33ee |
-| Slice sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL: setup -1.8 ps at SS (8 endpoints, listed as pending), hold +14.1 ps, record against the earlier slice's figures; every other check passes | `signoff run signoff/pma_slice.toml` on the slice built from synthesis, `runs/partition_slvt.rst` | 845e5a7 |
-| Fit engine sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +0.6 ps, hold +16.8 ps, 27 checks pass | `signoff run signoff/pma_fit.toml` on the fit engine built from synthesis, `runs/partition_slvt.rst` | 845e5a7 |
+| Slice sign-off, routed | SIGNOFF PASS | SIGNOFF OPEN: setup -1.8 ps at SS (8 input port paths, listed as pending), hold +14.1 ps; every other check passes | `signoff run signoff/pma_slice.toml --record` on the slice built from synthesis, `runs/slice_input_paths.rst` | 845e5a7 |
+| Fit engine sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +0.6 ps, hold +16.8 ps, 26 checks pass, the rest not applicable | `signoff run signoff/pma_fit.toml --record` on the fit engine built from synthesis, `runs/partition_slvt.rst` | 845e5a7 |
 | Top sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL on slack (setup -1.0 ps at SS, one endpoint, since listed as pending) and on the removed rows for port skew and slew, which no longer fail; open: IR, partitions; hold met; 23 checks pass | `signoff run signoff/pma_top.toml --record` (every check but DRC), `runs/top_fifth_pass.rst` | de96685 |
 | Top clock tree | balanced, hold met | hold +9.9 ps at FF after the tree and global route, -7.8 ps after routing, +10.0 ps after the ECO; 7 + 553 balancing buffers; port registers within the limit at every corner in sign-off | `runs/top_fifth_pass.rst` | de96685 |
 | Setup at 941 ps (B0), routed | reported | slice -29.5 ps, fit engine -25.4 ps (flow, extracted), top -40.0 ps (TNS -111.4 ps) | partitions of `runs/partition_slvt.rst`, top fifth full pass | 845e5a7, de96685 |
