@@ -5,7 +5,10 @@
 # nearest leaf net behind the same clock gate whose registers arrive near the mean at every corner,
 # and early ones get a buffer of the tree's kind ahead of them. A late register with no such leaf
 # near it moves earlier with its whole branch (pma_bypass_stages). The clock tree step runs this in
-# rounds on wires estimated from placement, and the route stage's ECO once more on its extraction.
+# rounds on wires estimated from placement, and the route stage's ECO once more on its extraction,
+# where only leaves change: in the eighth full pass the ECO took out the far buffer of a slice
+# column crossing, hold fell from -38 to -71 ps, and the session crashed (signal 11) after the
+# detailed placement that followed.
 source /opt/signoff/sdc.tcl
 
 proc pma_leaf_key {net} {
@@ -150,6 +153,8 @@ proc pma_bypass_stages {clock means registers ports late} {
     set done 0
     foreach inst [dict get $ancestors $name] {
       if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      # the buffers at the ends of a slice column crossing stay
+      if {[string match clkbuf_cross_* [$inst getName]]} continue
       set net [[$inst findITerm Y] getNet]
       set loads {}
       foreach iterm [$net getITerms] {
@@ -208,7 +213,7 @@ proc pma_bypass_stages {clock means registers ports late} {
 
 # One round over every clock; returns the number of registers over the tolerance, and changes
 # them where apply is set.
-proc pma_port_round {block ports buffer label tolerance apply} {
+proc pma_port_round {block ports buffer label tolerance apply branches} {
   set total 0
   dict for {clock data} [pma_port_arrivals] {
     set changed 0
@@ -284,7 +289,12 @@ proc pma_port_round {block ports buffer label tolerance apply} {
 
     if {[llength $leafless] > 0} {
       set order [lmap item [lsort -real -decreasing -index 1 $leafless] {lindex $item 0}]
-      foreach name [pma_bypass_stages $clock $means $registers $ports $order] {
+      if {!$branches} {
+        set left $order
+      } else {
+        set left [pma_bypass_stages $clock $means $registers $ports $order]
+      }
+      foreach name $left {
         utl::warn FLW 975 [format "%s on %s is late and neither a leaf near it nor a buffer above it brings it near the mean" \
           $name $clock]
       }
@@ -322,13 +332,13 @@ proc pma_balance_port_registers {block tolerance rounds} {
     }
   }
   for {set round 0} {$round < $rounds} {incr round} {
-    if {[pma_port_round $block $ports $buffer "round $round" $tolerance 1] == 0} {
+    if {[pma_port_round $block $ports $buffer "round $round" $tolerance 1 1] == 0} {
       return
     }
     detailed_placement
     estimate_parasitics -placement
   }
-  pma_port_round $block $ports $buffer "after round $rounds" $tolerance 0
+  pma_port_round $block $ports $buffer "after round $rounds" $tolerance 0 0
 }
 
 # One round on the routed database's extraction, for the route stage's ECO; with apply at 0 it
@@ -342,5 +352,5 @@ proc pma_port_registers_eco {label tolerance apply} {
       break
     }
   }
-  pma_port_round $block [pma_port_instances] $buffer $label $tolerance $apply
+  pma_port_round $block [pma_port_instances] $buffer $label $tolerance $apply 0
 }
