@@ -100,3 +100,6 @@ fit engine with SLVT in the repairs sign-off again in the main build (--record),
 slice with setup repaired to 10 ps (stopped in the route ECO),31fb180,pma_slice,5_2_route,980,-27.2,-27.2,-4.6,0,not finished,38545,,Slice: setup on the input port paths
 slice with unbuffer in the route ECO (trial on 99af361; not committed),99af361,pma_slice,5_2_route,980,2.3,0,9.6,0,not finished,38521,,Slice: setup on the input port paths
 slice with hold repaired to 10 ps (trial on 99af361; stopped in the route ECO; not committed),99af361,pma_slice,5_2_route,980,-32.7,-32.7,-3.5,0,not finished,34738,,Slice: setup on the input port paths
+slice with the port register step after the tree (trial on 1642190; route ECO's first round; not committed),1642190,pma_slice,5_2_route,980,-45.6,-45.6,13.9,0,not finished,38486,,Slice: setup on the input port paths
+slice with the port register step and an 18 ps minimum input delay sign-off (--record in a trial folder; trial commit a69072b not on main),a69072b,pma_slice,signoff,980,-80.2,-80.2,22.3,0,0 (drc pass),38393,4833,Slice: setup on the input port paths
+top eighth full pass (route ECO crashed after its hold repair),1642190,pma_top,5_2_route,980,23.2,0,-38.4,0,0,34874,,Top: eighth full pass

@@ -69,10 +69,82 @@ attempt was stopped in the ECO's second round and the last after its first,
 so neither has a final database or sign-off run. The setup margin of 10 ps
 was taken back (commit 99af361), and the other two were not committed.
 
+Port registers near the mean, and a minimum input delay
+-------------------------------------------------------
+
+Two more attempts were built in a trial folder on four threads and not
+committed. Both kept the input port registers near the clock's mean: the
+top's port register step ran in the slice too, after the free and gated trees
+were balanced. At the clock tree it took out ``clkbuf_regs_0_core_clk`` above
+735 registers and left the farthest port register 19.9 ps from the mean.
+After routing the farthest stood 18.3 ps before it. In the build of commit
+845e5a7 the leaf buffers of the input port registers alone took 60 to 81 ps at
+FF.
+
+.. code-block:: text
+
+   [INFO FLW-0976] clkbuf_regs_0_core_clk taken out above u_result.step_pos_q[3]$_DFF_P_ on core_clk: 735 registers below it, port registers 31.9 ps from the mean at most, 23.4 ps expected
+   [INFO FLW-0974] round 1: 180 port registers of core_clk, the farthest 19.9 ps from the mean, 0 beyond 25.0 ps
+
+With the registers at the mean the input paths still carried six hold buffers
+each. The port reference sits on the gated tree and the port registers on the
+free tree, and the two part at the clock port, so OCV counts against the whole
+insertion delay of both (about 29 ps at SS and 19 ps at FF). With a minimum
+input delay of 0, the 8 ps uncertainty and the flow's 25 ps hold margin, the
+repair needs about 75 ps of hold delay at FF, which BUFx2 cells take at about
+2.5 times that at SS. The second attempt (trial commit a69072b) therefore
+also gave the slice's inputs a minimum delay of 18 ps, below the clock to
+output of the fastest register that can launch them at the top (an LVT scan
+flop, 25 ps at FF after the early derate), and its sign-off configuration the
+matching port limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Input paths at the global route
+     - Route ECO, before and after
+     - Sign-off
+   * - flow of commit 845e5a7
+     - setup -6.6 ps, hold +9.0 ps
+     - setup -7.5 / +2.3 ps
+     - setup -1.8 ps (``ctl_shift[3]``), hold +14.1 ps
+   * - port register step in the slice
+     - setup -0.7 ps, hold +14.7 ps
+     - setup -11.2 / -45.6 ps
+     - not run (``ctl_pos[2]``)
+   * - and a minimum input delay of 18 ps
+     - setup +9.5 ps, hold +26.1 ps
+     - setup -1.5 / -82.6 ps
+     - setup -80.2 ps (``ctl_pos[1]``), hold +22.3 ps
+
+In both the route ECO undid the gain on one ``ctl_pos`` path. The port sits
+on the west edge at y = 17 um and its register about 120 um north of it, and
+the input buffer stands next to the register, so the port drives the long
+wire itself. Before the ECO that path had no hold buffer, since the wire gave
+it the delay. After routing its hold slack was under the 25 ps margin, and the
+ECO's hold repair put five BUFx2 on it, three of them along the wire, each
+driving 6 to 9 fF:
+
+.. code-block:: text
+
+   4.1609    0.0268    0.0112    0.9988 ^ ctl_pos[1] (in)
+   8.9924    0.0752    0.0578    1.0566 ^ hold15496/Y (BUFx2_ASAP7_75t_R)
+   6.2168    0.0547    0.0703    1.1269 ^ hold15340/Y (BUFx2_ASAP7_75t_R)
+   5.8837    0.0515    0.0621    1.1890 ^ hold15497/Y (BUFx2_ASAP7_75t_R)
+   0.5863    0.0111    0.0333    1.2223 ^ input31/Y (BUFx2_ASAP7_75t_L)
+   SIGNOFF OPEN pma_slice (not signed off): 26 passed; open: slack
+
+The repair checks setup on wires that its new buffers do not have yet
+(EST-0027), so it could not see that cost. The paths that failed in the
+attempts with setup and hold margins of 10 ps had the same form.
+
 What is open
 ------------
 
-The slice stays at -1.8 ps, listed as pending. The cause is the port
-registers' place on the free tree, not the repairs, so the next attempt
-keeps the input port registers near the clock's mean at FF, as the top's port
-register step does, so that their input paths need no hold buffers.
+The slice stays at -1.8 ps (flow of commit 845e5a7), listed as pending. The
+port register step and the minimum input delay gave the input paths 16 ps at
+the global route, and the route ECO then lost more than that on one long input
+wire. The next attempt keeps each input port register and its input buffer
+next to its port, so that the long wire lies on the register's output, inside
+its full cycle, and hold buffers on an input path stand on short wires.

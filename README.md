@@ -35,7 +35,12 @@ top are not, and every open item stands in `signoff/pending` with its figure.
   their paths carry hold buffers that setup then misses by. A setup target of
   10 ps, buffer removal in the route ECO and a hold target of 10 ps read
   -27.2 ps, +2.3 ps (the same moves) and -32.7 ps after the route ECO; none
-  was kept. The next attempt moves those registers near the clock's mean.
+  was kept. Two trials (not committed) then ran the top's port register step
+  in the slice and gave its inputs a minimum delay of 18 ps, below the
+  launching register's clock to output: the input paths read +9.5 ps at the
+  global route, but the route ECO put hold buffers along one 120 um input wire
+  and sign-off read -80.2 ps. The next attempt puts each input port register
+  next to its port.
 - Top, fifth full pass (`runs/top_fifth_pass.rst`; flow of commit de96685)
   is the latest top with a final database and a sign-off run: routing, LVS,
   port register skew and slew pass, hold met (+4.6 ps); open: setup -1.0 ps
@@ -63,8 +68,15 @@ top are not, and every open item stands in `signoff/pending` with its figure.
   (setup -579 ps, hold -476 ps). Commit 0f52222 cuts such nets with two tree
   buffers at the ends of the nearest channel. On the same placement the global
   route then read setup -4.5 ps, hold +7.1 ps and no overflow; its detailed
-  routing was stopped at the end of the session, so no top has yet been
-  routed with the new partitions.
+  routing was stopped at the end of the session.
+- Top, eighth full pass (`runs/top_eighth_pass.rst`; flow of commit
+  1642190): after detailed routing setup read +23.2 ps and hold -38.4 ps, with
+  no router violation. The route ECO's port register round took out the far
+  buffer of a slice column crossing, and the session crashed after the hold
+  repair. Commit 06b9775 lets the ECO move leaves only; the route stage was run
+  again from the same tree database and had not finished when this was
+  written, so no top has yet reached a final database with the new
+  partitions.
 - Timing across the levels: the top's SDCs take their port reference among
   the top's own registers when the partitions' netlists are read too, as the
   constraints specify (commit 554c041). On the fifth pass's netlists hold
@@ -85,8 +97,8 @@ The top's figures come from its fifth full pass, built with the flow of
 commit de96685 at eight threads and signed off with the configuration of that
 commit. The partitions' figures come from builds with the flow of commit
 845e5a7 at four threads, signed off with `--record` at commit e17e793. The
-sixth and seventh top passes (commits 554c041 and 31fb180) stopped before
-their final databases.
+sixth, seventh and eighth top passes (commits 554c041, 31fb180 and 1642190)
+stopped before their final databases.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
