@@ -89,6 +89,14 @@ with a warning, and repaired hold with 879 buffers:
    [INFO FLW-0974] ECO before: 149 port registers of core_clk, the farthest 40.7 ps from the mean, 17 beyond 30.0 ps
    [INFO RSZ-0032] Inserted 879 hold buffers.
 
-The session went past the point of the crash. The rest of the route stage,
-the final stage and the sign-off run were not finished when these records
-were written, so the top has no final database from the new partitions yet.
+The session went past the point of the crash, and the ECO's first round
+ended with:
+
+.. code-block:: text
+
+   ECO first setup -1.8 tns -1.8 failing 1 hold -47.4 tns -47.4 failing 1 hold_slow -7.9 cells 35787
+
+Hold misses on one endpoint, so the ECO's second round (hold alone) follows.
+That round, the final stage and the sign-off run were not finished when these
+records were written, so the top has no final database from the new
+partitions yet.

@@ -73,10 +73,11 @@ top are not, and every open item stands in `signoff/pending` with its figure.
   1642190): after detailed routing setup read +23.2 ps and hold -38.4 ps, with
   no router violation. The route ECO's port register round took out the far
   buffer of a slice column crossing, and the session crashed after the hold
-  repair. Commit 06b9775 lets the ECO move leaves only; the route stage was run
-  again from the same tree database and had not finished when this was
-  written, so no top has yet reached a final database with the new
-  partitions.
+  repair. Commit 06b9775 lets the ECO move leaves only. The route stage, run
+  again from the same tree database, passed that point, and the ECO's first
+  round read setup -1.8 ps and hold -47.4 ps, one endpoint each; its second
+  round had not finished when this was written, so no top has yet reached a
+  final database with the new partitions.
 - Timing across the levels: the top's SDCs take their port reference among
   the top's own registers when the partitions' netlists are read too, as the
   constraints specify (commit 554c041). On the fifth pass's netlists hold
