@@ -29,9 +29,11 @@ set outside [at_mean_arrival core_clk]
 set period [get_property [get_clocks core_clk] period]
 
 # DISPATCH, RESULT PASS CONTROL AND RESET
+# Every one of these inputs is launched by a register at the top, and 18 ps stays below the
+# fastest one's clock to output at FF (LVT scan flop, 25 ps after the early derate).
 set inputs [get_ports {core_rst_n in_* ctl_*}]
 set_input_delay {*}$outside -max [expr {0.70 * $period}] $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min 18 $inputs
 
 # RESULTS AND ESTIMATES
 set outputs [get_ports {res_* est_*}]

@@ -617,8 +617,8 @@ Clock trees
   stood on one spot with 65 buffers within 10 um, the top's worst static drop.
   The delay buffers are legalized in every round before the groups are
   measured again.
-- At the top, every register on a port path is then held near its clock's
-  mean arrival at both corners, as sign-off measures it. A late one moves to
+- At the top and in the slice, every register on a port path is then held
+  near its clock's mean arrival at both corners, as sign-off measures it. A late one moves to
   the nearest leaf net behind the same clock gate whose flops arrive near the
   mean, and an early one gets a tree buffer ahead of it. The groups are
   balanced on their means at the fast corner only, and in the fourth full pass
@@ -629,7 +629,13 @@ Clock trees
   lands nearer the mean at both corners. After routing in the sixth full pass,
   102 result and dispatch flops stood 30 to 58 ps late behind a chain of
   twelve delay buffers, with no better leaf near them. The route stage's ECO
-  checks the port registers once more on its extraction.
+  checks the port registers once more on its extraction. In the slice the
+  input paths are short, but each carries a chain of hold buffers, because the
+  port reference and the port register sit on different branches and OCV
+  counts against both. Every picosecond that the port register stands after
+  the mean at the fast corner costs about two and a half at the slow one
+  there, so in the slice the step runs after the free and gated trees are
+  balanced.
 - Macro clock pins are taken off the tree before clock tree synthesis and hung
   on the register tree after, so the macros are not clocked early on a tree of
   their own.

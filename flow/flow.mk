@@ -18,6 +18,9 @@ FLOW_ECO_LEVELS := pma_top pma_slice pma_fit
 # Levels that load SLVT (their config.mk) for the repairs after synthesis. Synthesis itself maps
 # to LVT and RVT only, so that SLVT goes only where a repair finds a failing path.
 FLOW_SLVT_LEVELS := pma_slice pma_fit
+# Levels that keep their port registers near the clock's mean after the tree and again in the
+# route ECO (flow/common/port_registers.tcl). The top runs the step in its own tree script.
+FLOW_PORT_LEVELS := pma_top pma_slice
 
 # The platform's config.mk overwrites DONT_USE_CELLS, so the list is given on the command line.
 # DFFHQx4 has no scan twin: synthesis must map every flop to DFFHQN.
@@ -50,9 +53,11 @@ flow_files_floorplan = flow/$(1)/floorplan.mk $(wildcard flow/$(1)/*.tcl) flow/c
   flow/common/scan_util.tcl flow/common/scan_swap.tcl flow/common/tapcell.tcl flow/common/rc.tcl
 flow_files_global_place = flow/common/scan_util.tcl flow/common/scan_stitch.tcl flow/common/rc.tcl
 flow_files_place = flow/common/place_repair.tcl flow/common/timing_report.tcl
-flow_files_cts = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/rc.tcl flow/common/timing_report.tcl
+flow_files_cts = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/rc.tcl flow/common/timing_report.tcl \
+  $(if $(filter $(1),$(FLOW_PORT_LEVELS)),flow/common/port_registers.tcl)
 flow_files_route = flow/common/rc.tcl flow/common/timing_report.tcl \
-  $(if $(filter $(1),$(FLOW_ECO_LEVELS)),flow/common/route_eco.tcl)
+  $(if $(filter $(1),$(FLOW_ECO_LEVELS)),flow/common/route_eco.tcl) \
+  $(if $(filter $(1),$(FLOW_PORT_LEVELS)),flow/common/port_registers.tcl)
 flow_files_final = flow/common/timing_report.tcl
 flow_files_abstract = flow/common/abstract.tcl
 
@@ -122,7 +127,7 @@ flow-run-$(1)-place:
 
 flow-run-$(1)-cts:
 	$$(call orfs,$(1)) clean_cts
-	$$(call orfs,$(1)) do-4_1_cts do-4_cts
+	$$(call orfs,$(1)) $(if $(filter $(1),$(FLOW_PORT_LEVELS)),PMA_PORT_REGISTERS=1) do-4_1_cts do-4_cts
 	@$$(call flow_report,$(1),4_cts)
 
 # Global route stops the stage when any layer overflows, before detailed route starts.
@@ -135,7 +140,7 @@ flow-run-$(1)-route:
 	@$$(call flow_report,$(1),5_1_grt)
 	$$(call orfs,$(1)) $(if $(filter $(1),$(FLOW_ECO_LEVELS)),POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/common/route_eco.tcl \
 	  PMA_ECO_HOLD_MARGIN='$$$$(HOLD_SLACK_MARGIN)' PMA_ECO_SETUP_MARGIN='$$$$(SETUP_SLACK_MARGIN)' PMA_ECO_SLEW_MARGIN=20 \
-	  PMA_ECO_DONT_USE="$(FLOW_DONT_USE)" PMA_ECO_PORT_TCL=$(wildcard $(CURDIR)/flow/$(1)/port_registers.tcl)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  PMA_ECO_DONT_USE="$(FLOW_DONT_USE)" PMA_ECO_PORT_TCL=$(if $(filter $(1),$(FLOW_PORT_LEVELS)),$(CURDIR)/flow/common/port_registers.tcl)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@grep -h "Number of violations" $(FLOW_BUILD)/$(1)/logs/5_2_route.log | tail -1 | sed 's/.*= *\([0-9]*\).*/ROUTE drc \1/'
 	@$(if $(filter $(1),$(FLOW_ECO_LEVELS)),grep -h "^ECO " $(FLOW_BUILD)/$(1)/logs/5_2_route.log && \
 	  grep -q "^ECO DONE" $(FLOW_BUILD)/$(1)/logs/5_2_route.log,true)

@@ -35,17 +35,17 @@ driver = "BUFx8_ASAP7_75t_R"
 
 [[timing.port]]
 name = "in_*"
-input_pct = [0.0, 70.0]
+input_pct = [2.0, 70.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "ctl_*"
-input_pct = [0.0, 70.0]
+input_pct = [2.0, 70.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "core_rst_n"
-input_pct = [0.0, 70.0]
+input_pct = [2.0, 70.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]

@@ -190,8 +190,16 @@ top, whose wire lengths are the least settled, and leave each partition about
      - 60%
      - 40%
 
-Every minimum delay is 0, so each partition meets hold at its ports without help
-from the top's wires. A slice's ``core_rst_n`` is the top's synchronized reset
+A slice's inputs have a minimum delay of 18 ps. Each of them is launched by a
+register at the top, and the fastest that the top can use (an LVT scan flop)
+has a clock to output of 25 ps at FF after the 5% early derate. Every other
+minimum delay is 0, so each partition meets hold at its ports without help from
+the top's wires. With 0 at the slice's inputs as well, the port register's
+hold at FF (OCV on two clock branches that part at the root, the 8 ps
+uncertainty and the flow's 25 ps hold margin) asked for about 75 ps of hold
+buffers on every input path. Those take about 180 ps at SS, more than the
+estimate above leaves spare, and the slice missed setup on its input paths by
+1.8 ps in sign-off. A slice's ``core_rst_n`` is the top's synchronized reset
 and is registered inside, so it takes the ordinary input budget.
 
 The estimates from a slice to the fit engine cross two partitions. The slice

@@ -161,6 +161,19 @@ if {[llength $means] == 2 && [dict size $roots] == 1} {
   utl::info FLW 964 "no single free tree beside gated trees, nothing balanced"
 }
 
+# PORT REGISTERS
+# A level listed in FLOW_PORT_LEVELS (flow/flow.mk) keeps its port registers near the clock's mean
+# at every corner, once the free and gated trees are balanced; the top does it in its own tree
+# script. On the slice of commit 845e5a7 the input port registers hung on free-tree leaves 60 to
+# 81 ps behind their parent at FF, and the hold buffers that their input paths then needed cost
+# those paths their setup at SS.
+if {[env_var_equals PMA_PORT_REGISTERS 1] && ![info exists ::pma_port_registers_done]} {
+  source $::env(PMA_FLOW)/common/port_registers.tcl
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  pma_balance_port_registers $block 25e-12 4
+}
+
 # TIMING AFTER THE TREE
 # The SDC is read again with the tree built, so that port budgets count from the clock's mean
 # arrival at the registers; the flow's own repair then follows.

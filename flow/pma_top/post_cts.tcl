@@ -689,10 +689,11 @@ pma_balance_groups $block $groups
 # Sign-off holds every register on a port path to within 49 ps (5% of the period) of its clock's
 # mean arrival at each corner, and the groups above are balanced on their means at the fast corner
 # only.
-source $::env(PMA_FLOW)/pma_top/port_registers.tcl
+source $::env(PMA_FLOW)/common/port_registers.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 pma_balance_port_registers $block 25e-12 4
+set ::pma_port_registers_done 1
 
 source $::env(PMA_FLOW)/pma_top/repair_budget.tcl
 
