@@ -531,6 +531,12 @@ Slice floorplan
   the adders and the result datapath.
 - The floorplan script puts taps in every row segment of the narrow channels.
 - Inputs are on the west edge and outputs on the east edge, on M4 and M6.
+- After global placement, the buffer of each input port and the register
+  behind it are moved next to the port, ahead of the scan stitching. The long
+  wire then lies on the register's output, inside a full cycle. Where the
+  placer left them, a ``ctl_pos`` register stood 120 um from its port, the route
+  ECO's hold repair put its buffers along the input wire, and the path missed
+  setup by 80 ps in sign-off.
 
 Fit engine floorplan
 ~~~~~~~~~~~~~~~~~~~~

@@ -21,6 +21,9 @@ FLOW_SLVT_LEVELS := pma_slice pma_fit
 # Levels that keep their port registers near the clock's mean after the tree and again in the
 # route ECO (flow/common/port_registers.tcl). The top runs the step in its own tree script.
 FLOW_PORT_LEVELS := pma_top pma_slice
+# Levels whose input port registers stand next to their ports (flow/common/port_places.tcl, after
+# global placement and ahead of the scan stitching).
+FLOW_PORT_PLACE_LEVELS := pma_slice
 
 # The platform's config.mk overwrites DONT_USE_CELLS, so the list is given on the command line.
 # DFFHQx4 has no scan twin: synthesis must map every flop to DFFHQN.
@@ -51,7 +54,8 @@ flow_files_common = flow/common/common.mk flow/common/stage.sh flow/$(1)/config.
 flow_files_synth = $(call flow_rtl,$(1)) $(call flow_sdc,$(1)) $(wildcard flow/$(1)/synth_*.tcl)
 flow_files_floorplan = flow/$(1)/floorplan.mk $(wildcard flow/$(1)/*.tcl) flow/common/pin_util.tcl \
   flow/common/scan_util.tcl flow/common/scan_swap.tcl flow/common/tapcell.tcl flow/common/rc.tcl
-flow_files_global_place = flow/common/scan_util.tcl flow/common/scan_stitch.tcl flow/common/rc.tcl
+flow_files_global_place = flow/common/scan_util.tcl flow/common/scan_stitch.tcl flow/common/rc.tcl \
+  $(if $(filter $(1),$(FLOW_PORT_PLACE_LEVELS)),flow/common/port_places.tcl)
 flow_files_place = flow/common/place_repair.tcl flow/common/timing_report.tcl
 flow_files_cts = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/rc.tcl flow/common/timing_report.tcl \
   $(if $(filter $(1),$(FLOW_PORT_LEVELS)),flow/common/port_registers.tcl)
@@ -119,7 +123,8 @@ flow-run-$(1)-floorplan:
 
 flow-run-$(1)-global-place:
 	$$(call orfs,$(1)) clean_place
-	$$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$$(call orfs,$(1)) $(if $(filter $(1),$(FLOW_PORT_PLACE_LEVELS)),POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/common/port_places.tcl) \
+	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 flow-run-$(1)-place:
 	$$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
