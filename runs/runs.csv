@@ -104,3 +104,4 @@ slice with the port register step after the tree (trial on 1642190; route ECO's 
 slice with the port register step and an 18 ps minimum input delay sign-off (--record in a trial folder; trial commit a69072b not on main),a69072b,pma_slice,signoff,980,-80.2,-80.2,22.3,0,0 (drc pass),38393,4833,Slice: setup on the input port paths
 top eighth full pass (route ECO crashed after its hold repair),1642190,pma_top,5_2_route,980,23.2,0,-38.4,0,0,34874,,Top: eighth full pass
 top eighth full pass, second route (route ECO's first round),06b9775,pma_top,5_2_route,980,-1.8,-1.8,-47.4,0,not finished,35787,,Top: eighth full pass
+slice with input port registers at their ports sign-off (--record),12374e1,pma_slice,signoff,980,11.4,0,12.7,0,0 (drc pass),38490,4836,Slice: setup on the input port paths

@@ -11,18 +11,18 @@ pma_fit,setup_slack_ns,0.000566
 pma_fit,synth_cells,35824
 pma_fit,timed_endpoints,21082
 pma_fit,wire_length_um,128325
-pma_slice,cell_area_um2,4842.73
+pma_slice,cell_area_um2,4836.13
 pma_slice,core_area_um2,17378
 pma_slice,die_area_um2,17959.1
 pma_slice,excepted_endpoints,0
 pma_slice,exceptions,4
-pma_slice,hold_slack_ns,0.014147
+pma_slice,hold_slack_ns,0.012687
 pma_slice,period_ns,0.98
-pma_slice,power_mw,43.2678
-pma_slice,setup_slack_ns,-0.001845
+pma_slice,power_mw,43.2111
+pma_slice,setup_slack_ns,0.011393
 pma_slice,synth_cells,29869
 pma_slice,timed_endpoints,15722
-pma_slice,wire_length_um,179019
+pma_slice,wire_length_um,180256
 pma_top,bench_symbol_cycles,513
 pma_top,cell_area_um2,7080.27
 pma_top,core_area_um2,158508

@@ -139,12 +139,51 @@ The repair checks setup on wires that its new buffers do not have yet
 (EST-0027), so it could not see that cost. The paths that failed in the
 attempts with setup and hold margins of 10 ps had the same form.
 
+Input port registers at their ports
+-----------------------------------
+
+The sixth attempt (commit 12374e1) keeps the port register step and
+the minimum input delay of 18 ps, and places each input port's buffer and the
+register behind it next to the port after global placement, ahead of the scan
+stitching (``flow/common/port_places.tcl``). The long wire then lies on the
+register's output, inside its full cycle, and a hold buffer on an input path
+stands on a short wire. It was built in a trial folder at four threads from
+synthesis, and the same results were then taken into the main build folder
+with identical inputs and signed off with ``--record``.
+
+.. code-block:: text
+
+   [INFO FLW-0985] 24 input port registers moved next to their ports with their buffers
+   [INFO FLW-0974] round 1: 181 port registers of core_clk, the farthest 23.8 ps from the mean, 0 beyond 25.0 ps
+   ECO before setup 10.3 tns 0.0 failing 0 hold 15.8 tns 0.0 failing 0 hold_slow 37.1 cells 38325
+   ECO first setup 11.4 tns 0.0 failing 0 hold 12.7 tns 0.0 failing 0 hold_slow 47.2 cells 38490
+   TIMING b0 6_final wns -27.6 tns -1325.9 hold 12.7 parasitics extracted
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Global route
+     - Route ECO, before and after
+     - Sign-off
+   * - and a minimum input delay of 18 ps
+     - setup +9.5 ps (input paths), hold +26.1 ps
+     - setup -1.5 / -82.6 ps
+     - setup -80.2 ps (``ctl_pos[1]``), hold +22.3 ps
+   * - and input port registers at their ports
+     - setup -1.5 ps, hold +18.7 ps (input paths +11.3 ps)
+     - setup +10.3 / +11.4 ps
+     - setup +11.4 ps, hold +12.7 ps
+
+The route ECO's first round met both targets and ended the ECO. The slice's
+sign-off passes every check (``SIGNOFF PASS``, 38,490 cells, 4,836 um2 of
+cells). Setup at the B0 period of 941 ps reads -27.6 ps in the flow's own
+report on the final database, which is the gap that the B0 rounds start from.
+
 What is open
 ------------
 
-The slice stays at -1.8 ps (flow of commit 845e5a7), listed as pending. The
-port register step and the minimum input delay gave the input paths 16 ps at
-the global route, and the route ECO then lost more than that on one long input
-wire. The next attempt keeps each input port register and its input buffer
-next to its port, so that the long wire lies on the register's output, inside
-its full cycle, and hold buffers on an input path stand on short wires.
+Nothing on these paths. The slice's timing views now ask the top for the
+18 ps at the slice's inputs, which the clock to output of the top's launching
+registers gives, so the top was built again on them (runs, "Top: ninth full
+pass").

@@ -21,26 +21,25 @@ M3 wiring in the strips and channels.
 ## Status
 
 Every level has been taken to GDS and run through sign-off in full. The fit
-engine is signed off (SIGNOFF PASS, flow of commit 845e5a7); the slice and the
-top are not, and every open item stands in `signoff/pending` with its figure.
+engine (flow of commit 845e5a7) and the slice (flow of commit 12374e1) are
+signed off with SIGNOFF PASS;
+the top is not, and every open item stands in `signoff/pending` with its figure.
 
 - Partitions (flow of commit 845e5a7, `runs/partition_slvt.rst`): SLVT is
   loaded for every repair after synthesis, which still maps to LVT and RVT,
   and both partitions end their route stage with the ECO. Built again in the
   main build folder and signed off with `--record`: the fit engine gives
-  SIGNOFF PASS (setup +0.6 ps, hold +16.8 ps, 2.4% SLVT); the slice gives
+  SIGNOFF PASS (setup +0.6 ps, hold +16.8 ps, 2.4% SLVT); the slice gave
   SIGNOFF OPEN, setup -1.8 ps on 8 input port paths, hold +14.1 ps, 4.5% SLVT.
 - Slice input port paths (`runs/slice_input_paths.rst`): the input port
-  registers sit on free-tree leaves 60 to 81 ps behind their parent at FF, so
-  their paths carry hold buffers that setup then misses by. A setup target of
-  10 ps, buffer removal in the route ECO and a hold target of 10 ps read
-  -27.2 ps, +2.3 ps (the same moves) and -32.7 ps after the route ECO; none
-  was kept. Two trials (not committed) then ran the top's port register step
-  in the slice and gave its inputs a minimum delay of 18 ps, below the
-  launching register's clock to output: the input paths read +9.5 ps at the
-  global route, but the route ECO put hold buffers along one 120 um input wire
-  and sign-off read -80.2 ps. The next attempt puts each input port register
-  next to its port.
+  registers sat on free-tree leaves 60 to 81 ps behind their parent at FF, so
+  their paths carried hold buffers that setup then missed by. Five attempts
+  failed; the sixth is the slice's flow now. The top's port register step runs
+  in the slice too, the slice's inputs take a minimum delay of 18 ps (below
+  the launching register's clock to output at FF), and each input port's
+  buffer and register are placed next to the port after global placement.
+  Signed off with `--record`: SIGNOFF PASS, setup +11.4 ps, hold +12.7 ps,
+  4.6% SLVT, 38,490 cells.
 - Top, fifth full pass (`runs/top_fifth_pass.rst`; flow of commit de96685)
   is the latest top with a final database and a sign-off run: routing, LVS,
   port register skew and slew pass, hold met (+4.6 ps); open: setup -1.0 ps
@@ -96,8 +95,10 @@ it (specification, section "Outlines at RTL freeze"):
 
 The top's figures come from its fifth full pass, built with the flow of
 commit de96685 at eight threads and signed off with the configuration of that
-commit. The partitions' figures come from builds with the flow of commit
-845e5a7 at four threads, signed off with `--record` at commit e17e793. The
+commit. The fit engine's figures come from a build with the flow of commit
+845e5a7 at four threads, signed off with `--record` at commit e17e793, and the
+slice's from a build with the flow of commit 12374e1 at four threads, signed
+off with `--record` at that commit. The
 sixth, seventh and eighth top passes (commits 554c041, 31fb180 and 1642190)
 stopped before their final databases.
 
@@ -108,18 +109,18 @@ stopped before their final databases.
 | Testbench runs | all pass | 10 of 10 | `signoff run --only bench` | b3b33ee |
 | Line and branch coverage | 90% | top 99.5% and 98.9%, slice 98.3% and 96.8%, fit engine 98.5% and 96.7% | `signoff run` coverage, in CI | b3b33ee |
 | Mutants | sign-off's bars | pass at every level (90% killed); survivors written up in the verification notes | `signoff run` mutants | b3b33ee |
-| Slice sign-off, routed | SIGNOFF PASS | SIGNOFF OPEN: setup -1.8 ps at SS (8 input port paths, listed as pending), hold +14.1 ps; every other check passes | `signoff run signoff/pma_slice.toml --record` on the slice built from synthesis, `runs/slice_input_paths.rst` | 845e5a7 |
+| Slice sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +11.4 ps, hold +12.7 ps, 27 checks pass, the rest not applicable | `signoff run signoff/pma_slice.toml --record` on the slice built from synthesis, `runs/slice_input_paths.rst` | 12374e1 |
 | Fit engine sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +0.6 ps, hold +16.8 ps, 26 checks pass, the rest not applicable | `signoff run signoff/pma_fit.toml --record` on the fit engine built from synthesis, `runs/partition_slvt.rst` | 845e5a7 |
 | Top sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL on slack (setup -1.0 ps at SS, one endpoint, since listed as pending) and on the removed rows for port skew and slew, which no longer fail; open: IR, partitions; hold met; 23 checks pass | `signoff run signoff/pma_top.toml --record` (every check but DRC), `runs/top_fifth_pass.rst` | de96685 |
 | Top clock tree | balanced, hold met | hold +9.9 ps at FF after the tree and global route, -7.8 ps after routing, +10.0 ps after the ECO; 7 + 553 balancing buffers; port registers within the limit at every corner in sign-off | `runs/top_fifth_pass.rst` | de96685 |
-| Setup at 941 ps (B0), routed | reported | slice -29.5 ps, fit engine -25.4 ps (flow, extracted), top -40.0 ps (TNS -111.4 ps) | partitions of `runs/partition_slvt.rst`, top fifth full pass | 845e5a7, de96685 |
+| Setup at 941 ps (B0), routed | reported | slice -27.6 ps, fit engine -25.4 ps (flow, extracted), top -40.0 ps (TNS -111.4 ps) | slice of `runs/slice_input_paths.rst`, fit engine of `runs/partition_slvt.rst`, top fifth full pass | 12374e1, 845e5a7, de96685 |
 | Timing across the levels | met in both modes | setup -60.5 ps (the slices' own path, partitions before SLVT), hold met (+1.6 ps at FF) with the port reference of the constraints | `make check-flat-timing-pma_top` on the fifth pass | 554c041 |
-| Slice utilization over the rows, placed | 52% | 52.0% | own utilization check | bee11a7 |
+| Slice utilization over the rows, placed | 52% | 51.2% | own utilization check | 12374e1 |
 | Fit engine utilization over the rows, placed | 58% | 58.5% | own utilization check | b3b33ee |
 | Channels between partitions | at most 12 um | 11.83 to 11.96 um | own channel check on the routed top | de96685 |
 | Reserved M7 tracks | no top shape | none on 1,318 reserved tracks | own check on the routed top | de96685 |
 | Static IR drop | 1% per partition, 2% top | slice and fit engine pass (`signoff run` ir); top 4.56% on VDD and 3.83% on VSS (fifth pass, sign-off); the new grid read 1.15% and 1.35% in the same analysis on the sixth pass's routed database, not a sign-off run | `signoff run` ir, `runs/top_sixth_pass.rst` | 845e5a7, de96685, 554c041 |
-| SLVT share | at most 32% (20% planned) | slice 4.5%, fit engine 2.4%, top 0% | own check | 845e5a7, de96685 |
+| SLVT share | at most 32% (20% planned) | slice 4.6%, fit engine 2.4%, top 0% | own check | 12374e1, 845e5a7, de96685 |
 | Scan chains | every chain flushes | 33 top chains, 29,636 flops, at the routed netlists | `make pma_top-scan-shift SCAN_SOURCE=6_final` | de96685 |
 | DRC, LVS | clean | slice and fit engine clean; top: LVS clean, DRC clean in the judged rules on 333 of 1,664 windows (104,233 markers in 19 unjudged stock rules) | `signoff run` drc, lvs | b3b33ee, de96685 |
 
@@ -133,12 +134,13 @@ repeat only at its own count.
 
 | Level | Estimate | Synthesized | Placed |
 |---|---|---|---|
-| `pma_slice` (each) | 21,000 | 29,869 | 31,959 |
+| `pma_slice` (each) | 21,000 | 29,869 | 31,978 |
 | `pma_fit` | 20,000 | 35,824 | 36,054 |
 | `pma_top` (own cells) | 12,000 | 26,722 | 28,064 |
-| Total | 116,000 | 182,022 | 191,954 |
+| Total | 116,000 | 182,022 | 192,030 |
 
-The partitions' counts come from their builds with the flow of commit 845e5a7,
+The slice's counts come from its build with the flow of commit 12374e1, the fit
+engine's from its build with the flow of commit 845e5a7,
 the top's from its fifth full pass.
 
 `NUM_SLOTS` is 6, the value in the accepted range of 6 to 12 that brings the
