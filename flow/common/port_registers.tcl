@@ -300,6 +300,11 @@ proc pma_port_round {block ports buffer label tolerance apply branches} {
       }
     }
 
+    # A branch taken out above leaves the placement estimates stale, and insert_buffer then stops on
+    # EST-0104.
+    if {$branches && [dict size $early] > 0} {
+      estimate_parasitics -placement
+    }
     dict for {name loads} $early {
       set x 0
       set y 0
