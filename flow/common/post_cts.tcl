@@ -45,7 +45,8 @@ utl::info FLW 961 "[llength $::pma_macro_clocks] macro clock pins hung on the re
 set dbu [$block getDbUnitsPerMicron]
 set count 0
 estimate_parasitics -placement
-foreach item [lsort -unique $hung] {
+# sorted by name, so that the buffers' names repeat from run to run
+foreach item [lsort -unique -command {apply {{a b} {string compare [[[lindex $a 0] getInst] getName] [[[lindex $b 0] getInst] getName]}}} $hung] {
   lassign $item iterm net
   foreach candidate [$net getITerms] {
     if {[$candidate isOutputSignal]} {

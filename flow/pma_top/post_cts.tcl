@@ -331,7 +331,7 @@ proc pma_reorder_chains {block} {
     $end_load connect $last
 
     # buffers left with nothing to drive
-    set pending [lsort -unique $old_nets]
+    set pending [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $old_nets]
     set gone [dict create]
     while {[llength $pending] > 0} {
       set pending [lassign $pending old]
@@ -509,7 +509,7 @@ proc pma_clock_groups {block} {
   }
   dict for {part sinks} $parts {
     dict set split $part sinks $sinks
-    dict set split $part roots [expr {[dict exists $roots $part] ? [lsort -unique [dict get $roots $part]] : {}}]
+    dict set split $part roots [expr {[dict exists $roots $part] ? [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $roots $part]] : {}}]
     dict set split $part loose [expr {[dict exists $loose $part] ? [dict get $loose $part] : {}}]
   }
 
