@@ -105,3 +105,8 @@ slice with the port register step and an 18 ps minimum input delay sign-off (--r
 top eighth full pass (route ECO crashed after its hold repair),1642190,pma_top,5_2_route,980,23.2,0,-38.4,0,0,34874,,Top: eighth full pass
 top eighth full pass, second route (route ECO's first round),06b9775,pma_top,5_2_route,980,-1.8,-1.8,-47.4,0,not finished,35787,,Top: eighth full pass
 slice with input port registers at their ports sign-off (--record),12374e1,pma_slice,signoff,980,11.4,0,12.7,0,0 (drc pass),38490,4836,Slice: setup on the input port paths
+top ninth full pass (global route),c5482b6,pma_top,5_1_grt,980,0.0,0,9.9,0,not routed,35480,7071,Top: ninth full pass
+top ninth full pass (route before ECO),c5482b6,pma_top,5_2_route,980,4.1,0,-22.7,0,0 router,35480,7071,Top: ninth full pass
+top ninth full pass (final after ECO),c5482b6,pma_top,6_final,980,-0.8,-0.8,9.7,0,0 router,36029,7113,Top: ninth full pass
+same run at 941 ps,c5482b6,pma_top,6_final,941,-39.8,-165.1,9.7,0,as above,36029,7113,Top: ninth full pass
+top ninth full pass sign-off,c5482b6,pma_top,signoff,980,-0.8,-0.8,0.6,0,DRC not finished at this record,36029,7113,Top: ninth full pass

@@ -97,6 +97,6 @@ ended with:
    ECO first setup -1.8 tns -1.8 failing 1 hold -47.4 tns -47.4 failing 1 hold_slow -7.9 cells 35787
 
 Hold misses on one endpoint, so the ECO's second round (hold alone) follows.
-That round, the final stage and the sign-off run were not finished when these
-records were written, so the top has no final database from the new
-partitions yet.
+The second round was stopped by the end of the session and not run again,
+since the slice then changed and the top was built anew on it (runs, "Top:
+ninth full pass").

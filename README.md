@@ -12,8 +12,8 @@ Revision B0 is to be made by timing ECO rounds on the A0 databases at 941 ps.
 
 ![Routed top](runs/pma_top_final.png)
 
-The picture is the routed `pma_top` of its fifth full pass (built with the
-flow of commit de96685, die 252.9 x 633.2 um): the west strip with the context
+The picture is the routed `pma_top` of its ninth full pass (built with the
+flow of commit c5482b6, die 252.9 x 633.2 um): the west strip with the context
 and mask macros, the column of four slices, and the fit engine at the north of
 the east strip, drawn from their abstracts, with the top's power grid and its
 M3 wiring in the strips and channels.
@@ -40,8 +40,8 @@ the top is not, and every open item stands in `signoff/pending` with its figure.
   buffer and register are placed next to the port after global placement.
   Signed off with `--record`: SIGNOFF PASS, setup +11.4 ps, hold +12.7 ps,
   4.6% SLVT, 38,490 cells.
-- Top, fifth full pass (`runs/top_fifth_pass.rst`; flow of commit de96685)
-  is the latest top with a final database and a sign-off run: routing, LVS,
+- Top, fifth full pass (`runs/top_fifth_pass.rst`; flow of commit de96685),
+  on the partitions before SLVT, signed off with `--record`: routing, LVS,
   port register skew and slew pass, hold met (+4.6 ps); open: setup -1.0 ps
   at SS on one endpoint, static drop 4.56% on VDD and 3.83% on VSS at the
   slices' supply pins against 2%, and the partitions. DRC (run apart) finds
@@ -74,14 +74,28 @@ the top is not, and every open item stands in `signoff/pending` with its figure.
   buffer of a slice column crossing, and the session crashed after the hold
   repair. Commit 06b9775 lets the ECO move leaves only. The route stage, run
   again from the same tree database, passed that point, and the ECO's first
-  round read setup -1.8 ps and hold -47.4 ps, one endpoint each; its second
-  round had not finished when this was written, so no top has yet reached a
-  final database with the new partitions.
+  round read setup -1.8 ps and hold -47.4 ps, one endpoint each. Its second
+  round was stopped by the end of the session.
+- Top, ninth full pass (`runs/top_ninth_pass.rst`; flow of commit c5482b6,
+  on the signed-off partitions) is the latest top, built from synthesis and
+  signed off with `--record` (DRC run apart). The tree stage's port register
+  step had stopped on EST-0104 after taking out a branch, fixed in commit
+  c5482b6. Routing ended with no violation, the route ECO's two rounds left
+  setup at -0.8 ps on one endpoint and hold at +9.7 ps (+0.6 ps in sign-off),
+  and the new power
+  grid reads 1.14% on VDD and 1.42% on VSS against 2% in sign-off. Open:
+  setup -0.8 ps at SS on one endpoint; port register skew 56.2 ps against
+  49 ps (46 result registers clocked through the slice column crossing, which
+  routing made later than the tree stage's estimate); clock slew 157.3 ps at
+  one register pin 133 um from its tree buffer. Routing, LVS, IR, the own
+  layout checks and the scan flush of all 33 chains pass.
 - Timing across the levels: the top's SDCs take their port reference among
   the top's own registers when the partitions' netlists are read too, as the
-  constraints specify (commit 554c041). On the fifth pass's netlists hold
-  passes (+1.6 ps at FF in func, +2.9 ps in shift); setup stays at -60.5 ps,
-  the old slices' own path.
+  constraints specify (commit 554c041). On the ninth pass with the signed-off
+  partitions, setup reads -19.3 ps at SS on 4 endpoints (a slice input path
+  from the top's dispatch register, with six hold buffers inside the slice)
+  and hold -0.3 ps at FF in func and -0.8 ps in shift (-60.5 ps of setup on
+  the fifth pass).
 
 RTL freeze was declared at commit c14c453: from then on an RTL change needs a
 reason from a report, a review or a failing test. The outlines are frozen with
@@ -93,9 +107,9 @@ it (specification, section "Outlines at RTL freeze"):
 | `pma_fit` | 69.444 x 133.920 | 67.284 x 131.760 | 9,300 |
 | `pma_top` | 252.936 x 633.150 | 250.776 x 632.070 | 160,146 |
 
-The top's figures come from its fifth full pass, built with the flow of
-commit de96685 at eight threads and signed off with the configuration of that
-commit. The fit engine's figures come from a build with the flow of commit
+The top's figures come from its ninth full pass, built with the flow of
+commit c5482b6 at eight threads and signed off with `--record` at commit
+7202b99. The fit engine's figures come from a build with the flow of commit
 845e5a7 at four threads, signed off with `--record` at commit e17e793, and the
 slice's from a build with the flow of commit 12374e1 at four threads, signed
 off with `--record` at that commit. The
@@ -111,24 +125,25 @@ stopped before their final databases.
 | Mutants | sign-off's bars | pass at every level (90% killed); survivors written up in the verification notes | `signoff run` mutants | b3b33ee |
 | Slice sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +11.4 ps, hold +12.7 ps, 27 checks pass, the rest not applicable | `signoff run signoff/pma_slice.toml --record` on the slice built from synthesis, `runs/slice_input_paths.rst` | 12374e1 |
 | Fit engine sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +0.6 ps, hold +16.8 ps, 26 checks pass, the rest not applicable | `signoff run signoff/pma_fit.toml --record` on the fit engine built from synthesis, `runs/partition_slvt.rst` | 845e5a7 |
-| Top sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL on slack (setup -1.0 ps at SS, one endpoint, since listed as pending) and on the removed rows for port skew and slew, which no longer fail; open: IR, partitions; hold met; 23 checks pass | `signoff run signoff/pma_top.toml --record` (every check but DRC), `runs/top_fifth_pass.rst` | de96685 |
-| Top clock tree | balanced, hold met | hold +9.9 ps at FF after the tree and global route, -7.8 ps after routing, +10.0 ps after the ECO; 7 + 553 balancing buffers; port registers within the limit at every corner in sign-off | `runs/top_fifth_pass.rst` | de96685 |
-| Setup at 941 ps (B0), routed | reported | slice -27.6 ps, fit engine -25.4 ps (flow, extracted), top -40.0 ps (TNS -111.4 ps) | slice of `runs/slice_input_paths.rst`, fit engine of `runs/partition_slvt.rst`, top fifth full pass | 12374e1, 845e5a7, de96685 |
-| Timing across the levels | met in both modes | setup -60.5 ps (the slices' own path, partitions before SLVT), hold met (+1.6 ps at FF) with the port reference of the constraints | `make check-flat-timing-pma_top` on the fifth pass | 554c041 |
+| Top sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL on clocks (port register skew 56.2 ps against 49 ps and clock slew 157.3 ps at one pin, since listed as pending); open: slack (setup -0.8 ps at SS, one endpoint); IR and the partitions failed only on their pending rows, since removed, because both now pass; hold +0.6 ps; 24 checks pass | `signoff run signoff/pma_top.toml --record` (every check but DRC), `runs/top_ninth_pass.rst` | c5482b6 |
+| Top clock tree | balanced, hold met | hold +9.6 ps at FF after the tree, +9.9 ps after the global route, -22.7 ps after routing, +9.7 ps after the ECO; 4 + 544 balancing buffers; port registers up to 56.2 ps from the mean at SS in sign-off (limit 49 ps), listed as pending | `runs/top_ninth_pass.rst` | c5482b6 |
+| Setup at 941 ps (B0), routed | reported | slice -27.6 ps, fit engine -25.4 ps, top -39.8 ps (TNS -165.1 ps) (flow, extracted) | slice of `runs/slice_input_paths.rst`, fit engine of `runs/partition_slvt.rst`, top of `runs/top_ninth_pass.rst` | 12374e1, 845e5a7, c5482b6 |
+| Timing across the levels | met in both modes | setup -19.3 ps at SS (4 endpoints, a slice input path from the top's dispatch), hold -0.3 ps at FF in func and -0.8 ps in shift; listed as pending | `make check-flat-timing-pma_top` on the ninth pass and the signed-off partitions | c5482b6 |
 | Slice utilization over the rows, placed | 52% | 51.2% | own utilization check | 12374e1 |
 | Fit engine utilization over the rows, placed | 58% | 58.5% | own utilization check | b3b33ee |
-| Channels between partitions | at most 12 um | 11.83 to 11.96 um | own channel check on the routed top | de96685 |
-| Reserved M7 tracks | no top shape | none on 1,318 reserved tracks | own check on the routed top | de96685 |
-| Static IR drop | 1% per partition, 2% top | slice and fit engine pass (`signoff run` ir); top 4.56% on VDD and 3.83% on VSS (fifth pass, sign-off); the new grid read 1.15% and 1.35% in the same analysis on the sixth pass's routed database, not a sign-off run | `signoff run` ir, `runs/top_sixth_pass.rst` | 845e5a7, de96685, 554c041 |
-| SLVT share | at most 32% (20% planned) | slice 4.6%, fit engine 2.4%, top 0% | own check | 12374e1, 845e5a7, de96685 |
-| Scan chains | every chain flushes | 33 top chains, 29,636 flops, at the routed netlists | `make pma_top-scan-shift SCAN_SOURCE=6_final` | de96685 |
-| DRC, LVS | clean | slice and fit engine clean; top: LVS clean, DRC clean in the judged rules on 333 of 1,664 windows (104,233 markers in 19 unjudged stock rules) | `signoff run` drc, lvs | b3b33ee, de96685 |
+| Channels between partitions | at most 12 um | 11.83 to 11.96 um | own channel check on the routed top | c5482b6 |
+| Reserved M7 tracks | no top shape | none on 1,318 reserved tracks | own check on the routed top | c5482b6 |
+| Static IR drop | 1% per partition, 2% top | slice and fit engine pass (`signoff run` ir); top 1.14% on VDD and 1.42% on VSS (ninth pass, sign-off, bump sources of the plan) | `signoff run` ir | 12374e1, 845e5a7, c5482b6 |
+| SLVT share | at most 32% (20% planned) | slice 4.6%, fit engine 2.4%, top 0% | own check | 12374e1, 845e5a7, c5482b6 |
+| Scan chains | every chain flushes | 33 top chains, 29,636 flops, at the routed netlists | `make pma_top-scan-shift SCAN_SOURCE=6_final` | c5482b6 |
+| DRC, LVS | clean | slice and fit engine clean; top: LVS clean; DRC of the ninth pass was still running when this was written (fifth pass: clean in the judged rules on 333 of 1,664 windows) | `signoff run` drc, lvs | 12374e1, 845e5a7, c5482b6 |
 
 Timing rests on the SRAM macros' typical-only model with a 10% derate, so it
 is an estimate. The slice's RTL is that of the first full pass; only the
 top's RTL, which its testbench runs include, changed since. The
 partitions are built on four threads and the top on eight; a level's results
-repeat only at its own count.
+repeat only at its own count, and from commit 7202b99 on also in the names
+that the tree stage gives its buffers (`runs/top_ninth_pass.rst`).
 
 ### Cell counts against the estimates
 
@@ -136,12 +151,12 @@ repeat only at its own count.
 |---|---|---|---|
 | `pma_slice` (each) | 21,000 | 29,869 | 31,978 |
 | `pma_fit` | 20,000 | 35,824 | 36,054 |
-| `pma_top` (own cells) | 12,000 | 26,722 | 28,064 |
-| Total | 116,000 | 182,022 | 192,030 |
+| `pma_top` (own cells) | 12,000 | 26,722 | 28,007 |
+| Total | 116,000 | 182,022 | 191,973 |
 
 The slice's counts come from its build with the flow of commit 12374e1, the fit
 engine's from its build with the flow of commit 845e5a7,
-the top's from its fifth full pass.
+the top's from its ninth full pass.
 
 `NUM_SLOTS` is 6, the value in the accepted range of 6 to 12 that brings the
 total nearest 116,000 cells, since every value gives more than the estimate.
