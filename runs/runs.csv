@@ -109,4 +109,4 @@ top ninth full pass (global route),c5482b6,pma_top,5_1_grt,980,0.0,0,9.9,0,not r
 top ninth full pass (route before ECO),c5482b6,pma_top,5_2_route,980,4.1,0,-22.7,0,0 router,35480,7071,Top: ninth full pass
 top ninth full pass (final after ECO),c5482b6,pma_top,6_final,980,-0.8,-0.8,9.7,0,0 router,36029,7113,Top: ninth full pass
 same run at 941 ps,c5482b6,pma_top,6_final,941,-39.8,-165.1,9.7,0,as above,36029,7113,Top: ninth full pass
-top ninth full pass sign-off,c5482b6,pma_top,signoff,980,-0.8,-0.8,0.6,0,DRC not finished at this record,36029,7113,Top: ninth full pass
+top ninth full pass sign-off,c5482b6,pma_top,signoff,980,-0.8,-0.8,0.6,0,4 (M8.S.1; judged on 333 of 1664 windows),36029,7113,Top: ninth full pass

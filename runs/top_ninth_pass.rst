@@ -168,6 +168,19 @@ written. Both clock misses stand in ``signoff/pending`` as ``pma_top:clocks``.
      - 35,630
      - 36,029
 
+DRC, run apart on 333 of the die's 1,664 windows, failed on M8 spacing:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 2270 s
+           fail rule/M8.S.1: 4 of 'Min. spacing between two M8' edges, when both edges are >= 80 nm : 40nm' at (143.71, 394.50) in pma_top, (143.71, 394.54) in pma_top, (133.71, 394.50) in pma_top and 1 more; stock blocks have none
+           note: 121165 markers lie in 19 rules that stock blocks break too, and are not judged
+
+The two places lie 10 um apart, as the M8 straps of the grid of commit
+554c041 do, and this is that grid's first DRC run. The shapes were not traced
+before this record was written; the row ``pma_top:drc`` stands in
+``signoff/pending``.
+
 Timing across the levels
 ------------------------
 
@@ -219,4 +232,4 @@ What is open
 - Clock slew at one dispatch register 133 um from its tree buffer, cause not
   traced.
 - Timing across the levels (-19.3 ps setup, -0.3 and -0.8 ps hold).
-- DRC of the top ran apart and had not finished when this record was written.
+- DRC of the top fails on 4 markers of M8.S.1 (below).

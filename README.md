@@ -87,7 +87,8 @@ the top is not, and every open item stands in `signoff/pending` with its figure.
   setup -0.8 ps at SS on one endpoint; port register skew 56.2 ps against
   49 ps (46 result registers clocked through the slice column crossing, which
   routing made later than the tree stage's estimate); clock slew 157.3 ps at
-  one register pin 133 um from its tree buffer. Routing, LVS, IR, the own
+  one register pin 133 um from its tree buffer; DRC, run apart, finds 4
+  markers of M8 spacing in the grid's straps. Routing, LVS, IR, the own
   layout checks and the scan flush of all 33 chains pass.
 - Timing across the levels: the top's SDCs take their port reference among
   the top's own registers when the partitions' netlists are read too, as the
@@ -136,7 +137,7 @@ stopped before their final databases.
 | Static IR drop | 1% per partition, 2% top | slice and fit engine pass (`signoff run` ir); top 1.14% on VDD and 1.42% on VSS (ninth pass, sign-off, bump sources of the plan) | `signoff run` ir | 12374e1, 845e5a7, c5482b6 |
 | SLVT share | at most 32% (20% planned) | slice 4.6%, fit engine 2.4%, top 0% | own check | 12374e1, 845e5a7, c5482b6 |
 | Scan chains | every chain flushes | 33 top chains, 29,636 flops, at the routed netlists | `make pma_top-scan-shift SCAN_SOURCE=6_final` | c5482b6 |
-| DRC, LVS | clean | slice and fit engine clean; top: LVS clean; DRC of the ninth pass was still running when this was written (fifth pass: clean in the judged rules on 333 of 1,664 windows) | `signoff run` drc, lvs | 12374e1, 845e5a7, c5482b6 |
+| DRC, LVS | clean | slice and fit engine clean; top: LVS clean; DRC fails on 4 markers of M8.S.1 (M8 spacing) on 333 of 1,664 windows, listed as pending (121,165 markers in 19 unjudged stock rules) | `signoff run` drc, lvs | 12374e1, 845e5a7, c5482b6 |
 
 Timing rests on the SRAM macros' typical-only model with a 10% derate, so it
 is an estimate. The slice's RTL is that of the first full pass; only the
