@@ -176,10 +176,19 @@ DRC, run apart on 333 of the die's 1,664 windows, failed on M8 spacing:
            fail rule/M8.S.1: 4 of 'Min. spacing between two M8' edges, when both edges are >= 80 nm : 40nm' at (143.71, 394.50) in pma_top, (143.71, 394.54) in pma_top, (133.71, 394.50) in pma_top and 1 more; stock blocks have none
            note: 121165 markers lie in 19 rules that stock blocks break too, and are not judged
 
-The two places lie 10 um apart, as the M8 straps of the grid of commit
-554c041 do, and this is that grid's first DRC run. The shapes were not traced
-before this record was written; the row ``pma_top:drc`` stands in
-``signoff/pending``.
+This is the first DRC run of the grid of commit 554c041. The M8 shapes near
+the markers, read from the final database:
+
+.. code-block:: text
+
+   VSS  (132.713, 394.205) to (134.713, 394.501)
+   VSS  (142.713, 394.205) to (144.713, 394.501)
+   VSS  (2.713, 394.54) to (244.713, 396.54)
+
+Two short VSS pieces under the VSS M9 straps end 39 nm below the VSS M8
+strap instead of joining it, and the gap breaks the 40 nm spacing rule. Which
+step of the grid script draws them was not traced before this record was
+written. The row ``pma_top:drc`` stands in ``signoff/pending``.
 
 Timing across the levels
 ------------------------
