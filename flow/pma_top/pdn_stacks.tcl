@@ -110,12 +110,21 @@ foreach net $nets {
 
       # Under an M8 strap of its own net the stack ends on that strap, which the grid's own vias
       # join to M9; a pad and V8 cuts of its own there broke the V8 spacing and width rules.
+      # A pad that would stand apart from an own strap but closer than the clearance is left out
+      # too, because two such pads 39 nm below a VSS strap broke M8.S.1.
       set on_strap 0
       foreach shape $own {
         lassign $shape ox0 oy0 ox1 oy1
         if {$ox0 < $px1 && $px0 < $ox1 && $oy0 < $py1 && $py0 < $oy1} {
           set on_strap [expr {$ox0 <= $px0 && $px1 <= $ox1 && $oy0 <= $py0 && $py1 <= $oy1 ? 1 : -1}]
           break
+        }
+      }
+      foreach shape $own {
+        lassign $shape ox0 oy0 ox1 oy1
+        if {!$on_strap && $ox0 < $px1 + $m8_clearance && $px0 < $ox1 + $m8_clearance &&
+            $oy0 < $py1 + $m8_clearance && $py0 < $oy1 + $m8_clearance} {
+          set on_strap -1
         }
       }
       if {$on_strap < 0} {
@@ -153,4 +162,4 @@ foreach net $nets {
     }
   }
 }
-utl::info FLW 991 "$stacks via stacks from M9 to M6, $skipped crossings left out beside an M8 strap"
+utl::info FLW 991 "$stacks via stacks from M9 to M6, $skipped crossings left out at an M8 strap"
