@@ -13,4 +13,4 @@ for {set index 0} {$index < [llength $tracks]} {incr index 3} {
   odb::dbObstruction_create $block $m7 [expr {$x - $half}] [$die yMin] [expr {$x + $half}] [$die yMax]
   incr reserved
 }
-utl::info FLW 980 "$reserved of [llength $tracks] M7 tracks reserved"
+utl::info FLW 989 "$reserved of [llength $tracks] M7 tracks reserved"

@@ -34,7 +34,7 @@ proc pma_snap {value step} {
 
 set slices [pma_find_master pma_slice]
 if {[llength $slices] != 4} {
-  utl::error FLW 970 "expected four slices, found [llength $slices]"
+  utl::error FLW 988 "expected four slices, found [llength $slices]"
 }
 lassign [pma_size [lindex $slices 0]] slice_width slice_height
 set slice_x [pma_snap $::env(PMA_WEST_STRIP) 0.048]

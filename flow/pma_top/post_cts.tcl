@@ -1,3 +1,62 @@
+# FAR REGISTERS ON A LEAF
+# Sink clustering can put a register on a leaf net far from the rest of its sinks. In the ninth
+# full pass clknet_leaf_28, driven from the channel at (98, 312), also fed a dispatch register at
+# (43, 235), 133 um away, and sign-off read 157 ps of slew at its clock pin. A register more than
+# 40 um from its leaf buffer moves to the leaf net of the same tree whose buffer is nearest to it.
+proc pma_far_registers {block limit} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($limit * $dbu)}]
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    if {![regexp {^clknet_(leaf_[0-9]+_|[0-9]+_[0-9]+__leaf_)(.+)$} [$net getName] -> kind tree]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        dict lappend leaves $tree [list $net $x $y]
+      }
+    }
+  }
+
+  set moved 0
+  dict for {tree nets} $leaves {
+    foreach leaf $nets {
+      lassign $leaf net driver_x driver_y
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance <= $reach} continue
+        set best ""
+        foreach other $nets {
+          lassign $other other_net other_x other_y
+          set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+          if {$other_net ne $net && ($best eq "" || $other_distance < $best_distance)} {
+            set best $other_net
+            set best_distance $other_distance
+          }
+        }
+        if {$best eq "" || $best_distance > $reach} {
+          utl::warn FLW 986 [format "%s is %.1f um from its leaf buffer on %s and no other leaf is within %.0f um" \
+            [[$iterm getInst] getName] [expr {$distance / double($dbu)}] [$net getName] $limit]
+          continue
+        }
+        utl::info FLW 987 [format "%s moves from %s, %.1f um away, to %s, %.1f um away" [[$iterm getInst] getName] \
+          [$net getName] [expr {$distance / double($dbu)}] [$best getName] [expr {$best_distance / double($dbu)}]]
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+
+set block [ord::get_db_block]
+pma_far_registers $block 40.0
+
 # TREE NETS ACROSS THE SLICE COLUMN
 # The slices block M1 to M6 and M7 runs north to south, so a tree net from one strip to the other
 # can only cross in a channel between two slices. The tree builder ignores this: in the seventh
@@ -688,11 +747,14 @@ pma_balance_groups $block $groups
 # PORT REGISTERS
 # Sign-off holds every register on a port path to within 49 ps (5% of the period) of its clock's
 # mean arrival at each corner, and the groups above are balanced on their means at the fast corner
-# only.
+# only. The routed tree moves them against the mean: in the ninth full pass the result registers
+# behind the slice column crossing went from 24 ps late on placement estimates to 56 ps late after
+# routing, and those on the west strip's branches from 0 to 20 ps early. The tree stage holds them
+# to 12 ps, so that about 35 ps remain for that.
 source $::env(PMA_FLOW)/common/port_registers.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-pma_balance_port_registers $block 25e-12 4
+pma_balance_port_registers $block 12e-12 6
 set ::pma_port_registers_done 1
 
 source $::env(PMA_FLOW)/pma_top/repair_budget.tcl
