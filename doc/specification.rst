@@ -571,6 +571,8 @@ Power grid
 The partitions have M1 and M2 rails with M5 and M6 straps. The top has the same
 grid in its strips, and M8 and M9 straps over the whole die, joined to the
 partition and strip M6 straps by via stacks placed off the reserved M7 tracks.
+A stack whose M8 pad would stand within 100 nm of an M8 strap, of either net,
+is left out, since the pads closer than 40 nm break the M8 spacing rule.
 Along the west and east edges of every partition, where its pins are, the
 strip straps on M5 and M6 stop 2 um short, so that the top's router can reach
 the edge pins that lie in line with a strap. The north and south edges keep the
@@ -604,6 +606,10 @@ Clock trees
   global router, one such net in the seventh full pass went 80 um out of its
   way through the west strip and took 89 fF, and the east strip's flops were
   clocked 450 ps late.
+- At the top, a flop more than 40 um from its leaf buffer moves to the leaf
+  of the same tree whose buffer is nearest to it. Sink clustering gave one
+  leaf in a channel a dispatch flop 133 um away in the west strip, and
+  sign-off read 157 ps of slew at its clock pin.
 - At the top, the delay that every group of a clock on the top's tree needs
   goes in once, as a chain of buffers between the clock port and the root of
   the tree; the partitions' own net branches off ahead of it. Put in at each
@@ -635,7 +641,12 @@ Clock trees
   lands nearer the mean at both corners. After routing in the sixth full pass,
   102 result and dispatch flops stood 30 to 58 ps late behind a chain of
   twelve delay buffers, with no better leaf near them. The route stage's ECO
-  checks the port registers once more on its extraction. In the slice the
+  checks the port registers once more on its extraction. At the top the step
+  holds them to 12 ps of the mean rather than to the 49 ps that sign-off
+  allows, because routing moves them against the mean: in the ninth full pass
+  the result flops behind the slice column crossing went from 24 ps late on
+  placement estimates to 56 ps late on the extraction, and the crossing's
+  wire alone read 38 ps routed against 25 ps estimated. In the slice the
   input paths are short, but each carries a chain of hold buffers, because the
   port reference and the port register sit on different branches and OCV
   counts against both. Every picosecond that the port register stands after
