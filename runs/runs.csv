@@ -110,3 +110,5 @@ top ninth full pass (route before ECO),c5482b6,pma_top,5_2_route,980,4.1,0,-22.7
 top ninth full pass (final after ECO),c5482b6,pma_top,6_final,980,-0.8,-0.8,9.7,0,0 router,36029,7113,Top: ninth full pass
 same run at 941 ps,c5482b6,pma_top,6_final,941,-39.8,-165.1,9.7,0,as above,36029,7113,Top: ninth full pass
 top ninth full pass sign-off,c5482b6,pma_top,signoff,980,-0.8,-0.8,0.6,0,4 (M8.S.1; judged on 333 of 1664 windows),36029,7113,Top: ninth full pass
+slice built again on the current flow sign-off (--record),7202b99,pma_slice,signoff,980,12.8,0,17.1,0,0 (drc pass),38490,4836,Partitions: built again on the current flow
+fit engine built again on the current flow sign-off (--record),7202b99,pma_fit,signoff,980,0.7,0,16.8,0,0 (drc pass),43661,5856,Partitions: built again on the current flow

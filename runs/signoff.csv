@@ -6,23 +6,23 @@ pma_fit,excepted_endpoints,0
 pma_fit,exceptions,4
 pma_fit,hold_slack_ns,0.016776
 pma_fit,period_ns,0.98
-pma_fit,power_mw,8.87827
-pma_fit,setup_slack_ns,0.000566
+pma_fit,power_mw,8.87828
+pma_fit,setup_slack_ns,0.000736
 pma_fit,synth_cells,35824
 pma_fit,timed_endpoints,21082
-pma_fit,wire_length_um,128325
-pma_slice,cell_area_um2,4836.13
+pma_fit,wire_length_um,128327
+pma_slice,cell_area_um2,4836.38
 pma_slice,core_area_um2,17378
 pma_slice,die_area_um2,17959.1
 pma_slice,excepted_endpoints,0
 pma_slice,exceptions,4
-pma_slice,hold_slack_ns,0.012687
+pma_slice,hold_slack_ns,0.017084
 pma_slice,period_ns,0.98
-pma_slice,power_mw,43.2111
-pma_slice,setup_slack_ns,0.011393
+pma_slice,power_mw,43.2136
+pma_slice,setup_slack_ns,0.012827
 pma_slice,synth_cells,29869
 pma_slice,timed_endpoints,15722
-pma_slice,wire_length_um,180256
+pma_slice,wire_length_um,180171
 pma_top,bench_symbol_cycles,513
 pma_top,cell_area_um2,7113.06
 pma_top,core_area_um2,158508
