@@ -21,8 +21,8 @@ M3 wiring in the strips and channels.
 ## Status
 
 Every level has been taken to GDS and run through sign-off in full. The fit
-engine (flow of commit 845e5a7) and the slice (flow of commit 12374e1) are
-signed off with SIGNOFF PASS;
+engine and the slice, built with the flow of commit 7202b99, are signed off
+with SIGNOFF PASS;
 the top is not, and every open item stands in `signoff/pending` with its figure.
 
 - Partitions (flow of commit 845e5a7, `runs/partition_slvt.rst`): SLVT is
@@ -90,6 +90,13 @@ the top is not, and every open item stands in `signoff/pending` with its figure.
   one register pin 133 um from its tree buffer; DRC, run apart, finds 4
   markers of M8 spacing in the grid's straps. Routing, LVS, IR, the own
   layout checks and the scan flush of all 33 chains pass.
+- Partitions built again (`runs/partitions_current_flow.rst`): both were
+  built again from the tree stage on the flow of commit 7202b99, whose tree
+  stage names its buffers the same way in every run, and signed off with
+  `--record`: the slice SIGNOFF PASS, setup +12.8 ps, hold +17.1 ps; the fit
+  engine SIGNOFF PASS, setup +0.7 ps, hold +16.8 ps. The slice's timing views
+  moved by up to 21 ps on `scan_en` and 5 ps on `in_i`, so the top must be
+  built again on them.
 - Timing across the levels: the top's SDCs take their port reference among
   the top's own registers when the partitions' netlists are read too, as the
   constraints specify (commit 554c041). On the ninth pass with the signed-off
@@ -110,10 +117,10 @@ it (specification, section "Outlines at RTL freeze"):
 
 The top's figures come from its ninth full pass, built with the flow of
 commit c5482b6 at eight threads and signed off with `--record` at commit
-7202b99. The fit engine's figures come from a build with the flow of commit
-845e5a7 at four threads, signed off with `--record` at commit e17e793, and the
-slice's from a build with the flow of commit 12374e1 at four threads, signed
-off with `--record` at that commit. The
+7202b99. The partitions' figures come from their builds with the flow of commit
+7202b99 at four threads, signed off with `--record` at commit fde45f7 (the
+timing across the levels still uses the builds before, of commits 12374e1 and
+845e5a7, on which the top was built). The
 sixth, seventh and eighth top passes (commits 554c041, 31fb180 and 1642190)
 stopped before their final databases.
 
@@ -124,20 +131,20 @@ stopped before their final databases.
 | Testbench runs | all pass | 10 of 10 | `signoff run --only bench` | b3b33ee |
 | Line and branch coverage | 90% | top 99.5% and 98.9%, slice 98.3% and 96.8%, fit engine 98.5% and 96.7% | `signoff run` coverage, in CI | b3b33ee |
 | Mutants | sign-off's bars | pass at every level (90% killed); survivors written up in the verification notes | `signoff run` mutants | b3b33ee |
-| Slice sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +11.4 ps, hold +12.7 ps, 27 checks pass, the rest not applicable | `signoff run signoff/pma_slice.toml --record` on the slice built from synthesis, `runs/slice_input_paths.rst` | 12374e1 |
-| Fit engine sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +0.6 ps, hold +16.8 ps, 26 checks pass, the rest not applicable | `signoff run signoff/pma_fit.toml --record` on the fit engine built from synthesis, `runs/partition_slvt.rst` | 845e5a7 |
+| Slice sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +12.8 ps, hold +17.1 ps, 27 checks pass, the rest not applicable | `signoff run signoff/pma_slice.toml --record`, `runs/partitions_current_flow.rst` | 7202b99 |
+| Fit engine sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +0.7 ps, hold +16.8 ps, 26 checks pass, the rest not applicable | `signoff run signoff/pma_fit.toml --record`, `runs/partitions_current_flow.rst` | 7202b99 |
 | Top sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL on clocks (port register skew 56.2 ps against 49 ps and clock slew 157.3 ps at one pin, since listed as pending); open: slack (setup -0.8 ps at SS, one endpoint); IR and the partitions failed only on their pending rows, since removed, because both now pass; hold +0.6 ps; 24 checks pass | `signoff run signoff/pma_top.toml --record` (every check but DRC), `runs/top_ninth_pass.rst` | c5482b6 |
 | Top clock tree | balanced, hold met | hold +9.6 ps at FF after the tree, +9.9 ps after the global route, -22.7 ps after routing, +9.7 ps after the ECO; 4 + 544 balancing buffers; port registers up to 56.2 ps from the mean at SS in sign-off (limit 49 ps), listed as pending | `runs/top_ninth_pass.rst` | c5482b6 |
-| Setup at 941 ps (B0), routed | reported | slice -27.6 ps, fit engine -25.4 ps, top -39.8 ps (TNS -165.1 ps) (flow, extracted) | slice of `runs/slice_input_paths.rst`, fit engine of `runs/partition_slvt.rst`, top of `runs/top_ninth_pass.rst` | 12374e1, 845e5a7, c5482b6 |
+| Setup at 941 ps (B0), routed | reported | slice -26.2 ps, fit engine -25.4 ps, top -39.8 ps (TNS -165.1 ps) (flow, extracted) | slice and fit engine of `runs/partitions_current_flow.rst`, top of `runs/top_ninth_pass.rst` | 7202b99, 7202b99, c5482b6 |
 | Timing across the levels | met in both modes | setup -19.3 ps at SS (4 endpoints, a slice input path from the top's dispatch), hold -0.3 ps at FF in func and -0.8 ps in shift; listed as pending | `make check-flat-timing-pma_top` on the ninth pass and the signed-off partitions | c5482b6 |
-| Slice utilization over the rows, placed | 52% | 51.2% | own utilization check | 12374e1 |
-| Fit engine utilization over the rows, placed | 58% | 58.5% | own utilization check | b3b33ee |
+| Slice utilization over the rows, placed | 52% | 51.2% | own utilization check | 7202b99 |
+| Fit engine utilization over the rows, placed | 58% | 58.3% | own utilization check | 7202b99 |
 | Channels between partitions | at most 12 um | 11.83 to 11.96 um | own channel check on the routed top | c5482b6 |
 | Reserved M7 tracks | no top shape | none on 1,318 reserved tracks | own check on the routed top | c5482b6 |
-| Static IR drop | 1% per partition, 2% top | slice and fit engine pass (`signoff run` ir); top 1.14% on VDD and 1.42% on VSS (ninth pass, sign-off, bump sources of the plan) | `signoff run` ir | 12374e1, 845e5a7, c5482b6 |
-| SLVT share | at most 32% (20% planned) | slice 4.6%, fit engine 2.4%, top 0% | own check | 12374e1, 845e5a7, c5482b6 |
+| Static IR drop | 1% per partition, 2% top | slice and fit engine pass (`signoff run` ir); top 1.14% on VDD and 1.42% on VSS (ninth pass, sign-off, bump sources of the plan) | `signoff run` ir | 7202b99, 7202b99, c5482b6 |
+| SLVT share | at most 32% (20% planned) | slice 4.6%, fit engine 2.4%, top 0% | own check | 7202b99, 7202b99, c5482b6 |
 | Scan chains | every chain flushes | 33 top chains, 29,636 flops, at the routed netlists | `make pma_top-scan-shift SCAN_SOURCE=6_final` | c5482b6 |
-| DRC, LVS | clean | slice and fit engine clean; top: LVS clean; DRC fails on 4 markers of M8.S.1 (M8 spacing) on 333 of 1,664 windows, listed as pending (121,165 markers in 19 unjudged stock rules) | `signoff run` drc, lvs | 12374e1, 845e5a7, c5482b6 |
+| DRC, LVS | clean | slice and fit engine clean; top: LVS clean; DRC fails on 4 markers of M8.S.1 (M8 spacing) on 333 of 1,664 windows, listed as pending (121,165 markers in 19 unjudged stock rules) | `signoff run` drc, lvs | 7202b99, 7202b99, c5482b6 |
 
 Timing rests on the SRAM macros' typical-only model with a 10% derate, so it
 is an estimate. The slice's RTL is that of the first full pass; only the
@@ -155,8 +162,8 @@ that the tree stage gives its buffers (`runs/top_ninth_pass.rst`).
 | `pma_top` (own cells) | 12,000 | 26,722 | 28,007 |
 | Total | 116,000 | 182,022 | 191,973 |
 
-The slice's counts come from its build with the flow of commit 12374e1, the fit
-engine's from its build with the flow of commit 845e5a7,
+The partitions' counts come from their builds with the flow of commit 7202b99
+(the same as with the flows of commits 12374e1 and 845e5a7),
 the top's from its ninth full pass.
 
 `NUM_SLOTS` is 6, the value in the accepted range of 6 to 12 that brings the
