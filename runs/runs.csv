@@ -112,3 +112,9 @@ same run at 941 ps,c5482b6,pma_top,6_final,941,-39.8,-165.1,9.7,0,as above,36029
 top ninth full pass sign-off,c5482b6,pma_top,signoff,980,-0.8,-0.8,0.6,0,4 (M8.S.1; judged on 333 of 1664 windows),36029,7113,Top: ninth full pass
 slice built again on the current flow sign-off (--record),7202b99,pma_slice,signoff,980,12.8,0,17.1,0,0 (drc pass),38490,4836,Partitions: built again on the current flow
 fit engine built again on the current flow sign-off (--record),7202b99,pma_fit,signoff,980,0.7,0,16.8,0,0 (drc pass),43661,5856,Partitions: built again on the current flow
+top tenth full pass (clock tree; port registers held to 12 ps; trial folder on the partition views of 12374e1 and 845e5a7),71ee017,pma_top,4_cts,980,0.0,0,8.3,0,not routed,34833,7014,Top: tenth full pass
+top tenth full pass (global route),71ee017,pma_top,5_1_grt,980,0.0,0,9.7,0,not routed,35558,7076,Top: tenth full pass
+top tenth full pass (route before ECO),71ee017,pma_top,5_2_route,980,12.7,0,-31.5,0,0 router,35558,7076,Top: tenth full pass
+top tenth full pass (final after ECO),71ee017,pma_top,6_final,980,29.0,0,2.8,0,0 router,36464,7144,Top: tenth full pass
+same run at 941 ps,71ee017,pma_top,6_final,941,-10.0,-40.2,2.8,0,as above,36464,7144,Top: tenth full pass
+top tenth full pass sign-off (--record; DRC run apart),71ee017,pma_top,signoff,980,29.0,0,2.8,0,0 (judged on 333 of 1664 windows),36464,7144,Top: tenth full pass

@@ -12,8 +12,8 @@ Revision B0 is to be made by timing ECO rounds on the A0 databases at 941 ps.
 
 ![Routed top](runs/pma_top_final.png)
 
-The picture is the routed `pma_top` of its ninth full pass (built with the
-flow of commit c5482b6, die 252.9 x 633.2 um): the west strip with the context
+The picture is the routed `pma_top` of its tenth full pass (built with the
+flow of commit 71ee017, die 252.9 x 633.2 um): the west strip with the context
 and mask macros, the column of four slices, and the fit engine at the north of
 the east strip, drawn from their abstracts, with the top's power grid and its
 M3 wiring in the strips and channels.
@@ -77,7 +77,7 @@ the top is not, and every open item stands in `signoff/pending` with its figure.
   round read setup -1.8 ps and hold -47.4 ps, one endpoint each. Its second
   round was stopped by the end of the session.
 - Top, ninth full pass (`runs/top_ninth_pass.rst`; flow of commit c5482b6,
-  on the signed-off partitions) is the latest top, built from synthesis and
+  on the signed-off partitions) was built from synthesis and
   signed off with `--record` (DRC run apart). The tree stage's port register
   step had stopped on EST-0104 after taking out a branch, fixed in commit
   c5482b6. Routing ended with no violation, the route ECO's two rounds left
@@ -97,13 +97,30 @@ the top is not, and every open item stands in `signoff/pending` with its figure.
   engine SIGNOFF PASS, setup +0.7 ps, hold +16.8 ps. The slice's timing views
   moved by up to 21 ps on `scan_en` and 5 ps on `in_i`, so the top must be
   built again on them.
+- Top, tenth full pass (`runs/top_tenth_pass.rst`; flow of commit 71ee017)
+  is the latest top. It was built in a separate folder from the ninth pass's
+  synthesis on the partition views that the ninth pass used (slice of commit
+  12374e1, fit engine of commit 845e5a7), and signed off there with
+  `--record` (DRC run apart). Three fixes: the grid leaves out a via stack's
+  M8 pad beside an M8 strap of its own net (commit 556eb9c), the tree stage
+  moves a register far from its leaf buffer, and it holds the port registers
+  to 12 ps of the mean, since routing moved them up to 32 ps (commit 71ee017).
+  Sign-off: setup +29.0 ps, hold +2.8 ps, port register skew 43.5 ps and
+  clock slew 33.6 ps pass, DRC finds no judged marker on its 333 windows,
+  IR reads 1.09% and 1.40%, and routing, LVS and the levels pass; the
+  pending rows for slack, clocks and DRC are removed. Open: one pin's data
+  slew, 322.1 ps against 320 ps. At 941 ps the top reads -10.0 ps.
 - Timing across the levels: the top's SDCs take their port reference among
   the top's own registers when the partitions' netlists are read too, as the
   constraints specify (commit 554c041). On the ninth pass with the signed-off
   partitions, setup reads -19.3 ps at SS on 4 endpoints (a slice input path
   from the top's dispatch register, with six hold buffers inside the slice)
   and hold -0.3 ps at FF in func and -0.8 ps in shift (-60.5 ps of setup on
-  the fifth pass).
+  the fifth pass). On the tenth pass: setup -29.3 ps (a scan input path into
+  the fit engine), hold -6.4 ps in func and -8.4 ps in shift, every miss on a
+  path across a partition boundary. The partitions' timing views leave out
+  the 5% OCV inside them, about 22 ps of the 60 ps by which the views read
+  better than the flat netlist on the ninth pass's worst path.
 
 RTL freeze was declared at commit c14c453: from then on an RTL change needs a
 reason from a report, a review or a failing test. The outlines are frozen with
@@ -115,9 +132,10 @@ it (specification, section "Outlines at RTL freeze"):
 | `pma_fit` | 69.444 x 133.920 | 67.284 x 131.760 | 9,300 |
 | `pma_top` | 252.936 x 633.150 | 250.776 x 632.070 | 160,146 |
 
-The top's figures come from its ninth full pass, built with the flow of
-commit c5482b6 at eight threads and signed off with `--record` at commit
-7202b99. The partitions' figures come from their builds with the flow of commit
+The top's figures come from its tenth full pass, built with the flow of
+commit 71ee017 at eight threads in a separate folder on the partition views of
+commits 12374e1 and 845e5a7, and signed off there with `--record` at that
+commit. The partitions' figures come from their builds with the flow of commit
 7202b99 at four threads, signed off with `--record` at commit fde45f7 (the
 timing across the levels still uses the builds before, of commits 12374e1 and
 845e5a7, on which the top was built). The
@@ -133,18 +151,18 @@ stopped before their final databases.
 | Mutants | sign-off's bars | pass at every level (90% killed); survivors written up in the verification notes | `signoff run` mutants | b3b33ee |
 | Slice sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +12.8 ps, hold +17.1 ps, 27 checks pass, the rest not applicable | `signoff run signoff/pma_slice.toml --record`, `runs/partitions_current_flow.rst` | 7202b99 |
 | Fit engine sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +0.7 ps, hold +16.8 ps, 26 checks pass, the rest not applicable | `signoff run signoff/pma_fit.toml --record`, `runs/partitions_current_flow.rst` | 7202b99 |
-| Top sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL on clocks (port register skew 56.2 ps against 49 ps and clock slew 157.3 ps at one pin, since listed as pending); open: slack (setup -0.8 ps at SS, one endpoint); IR and the partitions failed only on their pending rows, since removed, because both now pass; hold +0.6 ps; 24 checks pass | `signoff run signoff/pma_top.toml --record` (every check but DRC), `runs/top_ninth_pass.rst` | c5482b6 |
-| Top clock tree | balanced, hold met | hold +9.6 ps at FF after the tree, +9.9 ps after the global route, -22.7 ps after routing, +9.7 ps after the ECO; 4 + 544 balancing buffers; port registers up to 56.2 ps from the mean at SS in sign-off (limit 49 ps), listed as pending | `runs/top_ninth_pass.rst` | c5482b6 |
-| Setup at 941 ps (B0), routed | reported | slice -26.2 ps, fit engine -25.4 ps, top -39.8 ps (TNS -165.1 ps) (flow, extracted) | slice and fit engine of `runs/partitions_current_flow.rst`, top of `runs/top_ninth_pass.rst` | 7202b99, 7202b99, c5482b6 |
-| Timing across the levels | met in both modes | setup -19.3 ps at SS (4 endpoints, a slice input path from the top's dispatch), hold -0.3 ps at FF in func and -0.8 ps in shift; listed as pending | `make check-flat-timing-pma_top` on the ninth pass and the signed-off partitions | c5482b6 |
+| Top sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL on electrical (slew 322.1 ps against 320 ps at one pin, since listed as pending); slack (setup +29.0 ps, hold +2.8 ps) and clocks failed only on their pending rows, since removed; levels passed when run again after the partitions' runs in the same folder; 24 checks pass | `signoff run signoff/pma_top.toml --record` (every check but DRC) in the tenth pass's folder, `runs/top_tenth_pass.rst` | 71ee017 |
+| Top clock tree | balanced, hold met | hold +8.3 ps at FF after the tree, +9.7 ps after the global route, -31.5 ps after routing, +2.8 ps after the ECO; 4 + 545 balancing buffers; port registers up to 43.5 ps from the mean in sign-off (limit 49 ps); clock slew 33.6 ps at TT (limit 60 ps) | `runs/top_tenth_pass.rst` | 71ee017 |
+| Setup at 941 ps (B0), routed | reported | slice -26.2 ps, fit engine -25.4 ps, top -10.0 ps (TNS -40.2 ps) (flow, extracted) | slice and fit engine of `runs/partitions_current_flow.rst`, top of `runs/top_tenth_pass.rst` | 7202b99, 7202b99, 71ee017 |
+| Timing across the levels | met in both modes | setup -29.3 ps at SS (5 endpoints, a scan input path into the fit engine), hold -6.4 ps at FF in func and -8.4 ps in shift; listed as pending | `make check-flat-timing-pma_top` on the tenth pass and the partitions it was built on | 71ee017 |
 | Slice utilization over the rows, placed | 52% | 51.2% | own utilization check | 7202b99 |
 | Fit engine utilization over the rows, placed | 58% | 58.3% | own utilization check | 7202b99 |
-| Channels between partitions | at most 12 um | 11.83 to 11.96 um | own channel check on the routed top | c5482b6 |
-| Reserved M7 tracks | no top shape | none on 1,318 reserved tracks | own check on the routed top | c5482b6 |
-| Static IR drop | 1% per partition, 2% top | slice and fit engine pass (`signoff run` ir); top 1.14% on VDD and 1.42% on VSS (ninth pass, sign-off, bump sources of the plan) | `signoff run` ir | 7202b99, 7202b99, c5482b6 |
-| SLVT share | at most 32% (20% planned) | slice 4.6%, fit engine 2.4%, top 0% | own check | 7202b99, 7202b99, c5482b6 |
-| Scan chains | every chain flushes | 33 top chains, 29,636 flops, at the routed netlists | `make pma_top-scan-shift SCAN_SOURCE=6_final` | c5482b6 |
-| DRC, LVS | clean | slice and fit engine clean; top: LVS clean; DRC fails on 4 markers of M8.S.1 (M8 spacing) on 333 of 1,664 windows, listed as pending (121,165 markers in 19 unjudged stock rules) | `signoff run` drc, lvs | 7202b99, 7202b99, c5482b6 |
+| Channels between partitions | at most 12 um | 11.83 to 11.96 um | own channel check on the routed top | 71ee017 |
+| Reserved M7 tracks | no top shape | none on 1,318 reserved tracks | own check on the routed top | 71ee017 |
+| Static IR drop | 1% per partition, 2% top | slice and fit engine pass (`signoff run` ir); top 1.09% on VDD and 1.40% on VSS (tenth pass, sign-off, bump sources of the plan) | `signoff run` ir | 7202b99, 7202b99, 71ee017 |
+| SLVT share | at most 32% (20% planned) | slice 4.6%, fit engine 2.4%, top 0% | own check | 7202b99, 7202b99, 71ee017 |
+| Scan chains | every chain flushes | 33 top chains, 29,636 flops, at the routed netlists | `make pma_top-scan-shift SCAN_SOURCE=6_final` | 71ee017 |
+| DRC, LVS | clean | slice and fit engine clean; top: LVS clean, DRC no judged marker on the 333 of 1,664 windows that the deck draws (120,737 markers in 19 unjudged stock rules) | `signoff run` drc, lvs | 7202b99, 7202b99, 71ee017 |
 
 Timing rests on the SRAM macros' typical-only model with a 10% derate, so it
 is an estimate. The slice's RTL is that of the first full pass; only the
@@ -164,7 +182,8 @@ that the tree stage gives its buffers (`runs/top_ninth_pass.rst`).
 
 The partitions' counts come from their builds with the flow of commit 7202b99
 (the same as with the flows of commits 12374e1 and 845e5a7),
-the top's from its ninth full pass.
+the top's from its ninth and tenth full passes, which share synthesis and
+placement.
 
 `NUM_SLOTS` is 6, the value in the accepted range of 6 to 12 that brings the
 total nearest 116,000 cells, since every value gives more than the estimate.
