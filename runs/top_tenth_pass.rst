@@ -171,8 +171,12 @@ farthest port register of ``core_clk`` stands 38.6 ps from the mean at SS,
 41.9 ps at TT and 43.5 ps at FF (``u_formatter.skid_data_q[120]``, limit
 49 ps), and the worst clock slew is 33.6 ps (limit 60 ps). Their pending rows
 are removed. One pin breaks the slew limit of 320 ps by 2.1 ps at SS, the
-input of a placement repair buffer (``place8954``); its cause was not traced
-before this record was written, and the row ``pma_top:electrical`` stands in
+input of a placement repair buffer (``place8954``). Read in an STA session of
+our own on the final database and its extraction, the buffer stands in the
+channel at (123, 320) um, 85 um from the flop that drives it
+(``u_front.u_config.cfg_ctx_modem[7]``, an SDFHx1, which the repairs may not
+resize, since the scan flops are kept out of their cell list), on a net of
+24.4 fF with five loads. The row ``pma_top:electrical`` stands in
 ``signoff/pending``. The static drop reads 1.09% on VDD and 1.40% on VSS
 (limit 2%). Routing, LVS, IR, the gate-level simulation and the mutants pass.
 The levels check failed because the build folder held no sign-off runs of the
