@@ -51,7 +51,8 @@ orfs_run = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/$(2).tcl RUN_L
 
 # STAGE INPUTS
 flow_files_common = flow/common/common.mk flow/common/stage.sh flow/$(1)/config.mk
-flow_files_synth = $(call flow_rtl,$(1)) $(call flow_sdc,$(1)) $(wildcard flow/$(1)/synth_*.tcl)
+flow_files_synth = $(call flow_rtl,$(1)) $(call flow_sdc,$(1)) $(wildcard flow/$(1)/synth_*.tcl) \
+  $(wildcard flow/$(1)/flow_margin.sdc)
 flow_files_floorplan = flow/$(1)/floorplan.mk $(wildcard flow/$(1)/*.tcl) flow/common/pin_util.tcl \
   flow/common/scan_util.tcl flow/common/scan_swap.tcl flow/common/tapcell.tcl flow/common/rc.tcl
 flow_files_global_place = flow/common/scan_util.tcl flow/common/scan_stitch.tcl flow/common/rc.tcl \
@@ -112,8 +113,8 @@ flow-run-$(1)-synth:
 	$$(call orfs,$(1)) clean_synth
 	@mkdir -p $(FLOW_BUILD)/$(1)/objects
 	{ echo "# Written by flow/flow.mk from $(call flow_sdc,$(1)), scan_en and test_mode left free"; \
-	  sed -E '/^\s*set_case_analysis\s.*\b(scan_en|test_mode)\b/d' $(call flow_sdc,$(1)); } \
-	  > $(FLOW_BUILD)/$(1)/objects/$(1)_flow.sdc
+	  sed -E '/^\s*set_case_analysis\s.*\b(scan_en|test_mode)\b/d' $(call flow_sdc,$(1)) \
+	  $(wildcard flow/$(1)/flow_margin.sdc); } > $(FLOW_BUILD)/$(1)/objects/$(1)_flow.sdc
 	$$(call orfs_synth,$(1)) do-yosys-canonicalize do-yosys do-1_synth
 	$$(call orfs,$(1)) do-synth-report > /dev/null
 
@@ -265,8 +266,8 @@ test-ci-checks: pma_slice-global-place
 pma_top-netlist:
 	@mkdir -p $(FLOW_BUILD)/pma_top/objects
 	{ echo "# Written by flow/flow.mk from $(call flow_sdc,pma_top), scan_en and test_mode left free"; \
-	  sed -E '/^\s*set_case_analysis\s.*\b(scan_en|test_mode)\b/d' $(call flow_sdc,pma_top); } \
-	  > $(FLOW_BUILD)/pma_top/objects/pma_top_flow.sdc
+	  sed -E '/^\s*set_case_analysis\s.*\b(scan_en|test_mode)\b/d' $(call flow_sdc,pma_top) \
+	  $(wildcard flow/pma_top/flow_margin.sdc); } > $(FLOW_BUILD)/pma_top/objects/pma_top_flow.sdc
 	$(call orfs,pma_top) do-yosys-canonicalize do-yosys
 	@test -s $(FLOW_BUILD)/pma_top/results/1_2_yosys.v
 

@@ -124,14 +124,24 @@ proc pma_route_eco {database hold_margin setup_margin slew_margin} {
 
   # SECOND ROUND
   # The repair times the nets of its new buffers with no wire (EST-0027), so hold can still miss
-  # once they are routed (-2.6 ps after 380 buffers in the third full pass). Hold alone is
-  # repaired again on the new extraction. A larger margin in the first round is no cure: at 25 ps
-  # the top had 11,954 endpoints under it and the repair ran out of buffers.
-  if {[worst_slack -corner fast -min] >= 0} {
+  # once they are routed (-2.6 ps after 380 buffers in the third full pass). Hold is repaired
+  # again on the new extraction. A larger margin in the first round is no cure: at 25 ps the top
+  # had 11,954 endpoints under it and the repair ran out of buffers. A slew that the first round
+  # leaves over is repaired again too: in the tenth full pass of the top one pin read 322 ps
+  # against 320 ps after the round, and the stage ended with it.
+  set slew_left [sta::max_slew_violation_count]
+  set cap_left [sta::max_capacitance_violation_count]
+  puts "ECO first slew and capacitance violations $slew_left $cap_left"
+  if {[worst_slack -corner fast -min] >= 0 && $slew_left == 0 && $cap_left == 0} {
     return
   }
   global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  if {$slew_left > 0 || $cap_left > 0} {
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  }
+  if {[worst_slack -corner fast -min] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco2.rpt
@@ -139,6 +149,7 @@ proc pma_route_eco {database hold_margin setup_margin slew_margin} {
   write_db $round_database
   pma_eco_extract $round_database second
   pma_eco_report second
+  puts "ECO second slew and capacitance violations [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
 }
 
 pma_route_eco $pma_eco_database $pma_eco_hold_margin $pma_eco_setup_margin $pma_eco_slew_margin
