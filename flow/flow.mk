@@ -5,8 +5,9 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS ?= 4
-# The top routes on eight threads. Results repeat only at a fixed count, so each level keeps its own.
-FLOW_THREADS_pma_top ?= 8
+# The top routes on twelve threads, since it runs alone. Results repeat only at a fixed count, so
+# each level keeps its own.
+FLOW_THREADS_pma_top ?= 12
 FLOW_BUILD := $(CURDIR)/build
 FLOW_LEVELS := pma_slice pma_fit pma_top
 FLOW_B0_PERIOD := 941
