@@ -713,19 +713,32 @@ repaired by sizing, threshold and pin swaps only (which keep every net's wires),
 and hold by buffers, to the flow's margins. The new cells are legalized and
 only the changed nets are routed again. The repair times its new buffers' nets
 with no wire, so the result is extracted again in the same way, and a second
-round repairs hold alone if it still misses. Timed on the global route's
+round repairs hold, and any slew or capacitance miss left over, if there is one. Timed on the global route's
 estimates, the top met hold after the tree and after global route, and missed
 it by 43 ps at the fast corner after extraction, on the slices' result outputs
 into the formatter. The database before the ECO is kept, and the stage's log
 gives setup, hold and the cell count before the ECO and after each round.
 
-The partitions' timing views are written for a sharp input edge, with a scalar
-setup and hold at each input, and set no slew limit on their pins. The top's
-constraints therefore set the library's 320 ps limit on the whole design, so
-that the flow buffers the long nets into the partitions and sign-off judges
-them. Without it, single buffers drove nets of about 60 fF into the fit engine
-with 1 ns edges, which the top's own timing did not see and the flat timing
-across the levels showed as a setup miss of 102 ps.
+The partitions' timing views hold a scalar setup and hold at each input, for
+one input slew. The slow and typical views are written at 80 ps, and each data
+input of every view carries an 80 ps slew limit, so the top's repairs buffer
+its long nets into the partitions down to the slew that the views assume. The
+fast view is written for a sharp edge, the early side for hold. The top's
+constraints also set the library's 320 ps limit on the whole design. Without
+these limits, single buffers drove nets of about 60 fF into the fit engine with
+1 ns edges, and in the tenth full pass a 139 um wire reached a
+scan input of the fit engine at 267 ps, where the views read 61 ps more setup
+slack than the flat netlist.
+
+The views also leave out the 5% OCV inside the partitions, because
+write_timing_model does not apply the derates. An input's check then reads
+0.05 (D + C) less than the flat netlist, where D is the data delay from the pin
+to the first register and C the clock insertion delay to it. On the longest
+inputs D + C is about 440 ps (slice) and 480 ps (fit engine) at the slow
+corner, and 60% to 70% of that at the fast corner. The top's flow therefore
+adds 25 ps of setup and 15 ps of hold uncertainty at the partitions' clock
+pins. This margin is in the flow's constraints only; sign-off and the flat
+timing use the top's constraints as they stand.
 
 The cell ceilings of the sign-off limits are twice each level's estimate,
 because synthesis settings alone move the count by half. The planned size is
