@@ -10,3 +10,19 @@ set partition_clock_pins [get_pins {u_slice0/core_clk u_slice1/core_clk u_slice2
   u_slice3/core_clk u_fit/core_clk}]
 set_clock_uncertainty -setup 55 $partition_clock_pins
 set_clock_uncertainty -hold 23 $partition_clock_pins
+
+# PARTITION OUTPUTS
+# Hold into the top's registers behind the partitions' outputs read 10 ps to 11 ps less in the flat
+# netlist than on the views (tenth full pass, u_formatter.in_peq_q[109] and [104] from
+# u_slice3), so those registers get 12 ps more hold uncertainty. A pin's uncertainty replaces the
+# clock's for both checks, so the setup figure is repeated.
+set partition_outputs [get_pins -of_objects [get_cells {u_slice* u_fit}] -filter "direction==output"]
+set result_register_clocks {}
+foreach endpoint [get_fanout -from $partition_outputs -endpoints_only -flat] {
+  set register [get_cells -quiet -of_objects $endpoint]
+  if {$register ne ""} {
+    lappend result_register_clocks {*}[get_pins -of_objects $register -filter "is_register_clock==1"]
+  }
+}
+set_clock_uncertainty -setup 30 $result_register_clocks
+set_clock_uncertainty -hold 20 $result_register_clocks
