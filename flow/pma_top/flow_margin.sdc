@@ -16,11 +16,17 @@ set_clock_uncertainty -hold 23 $partition_clock_pins
 # netlist than on the views (tenth full pass, u_formatter.in_peq_q[109] and [104] from
 # u_slice3), so those registers get 12 ps more hold uncertainty. A pin's uncertainty replaces the
 # clock's for both checks, so the setup figure is repeated.
-set partition_outputs [get_pins -of_objects [get_cells {u_slice* u_fit}] -filter "direction==output"]
+# The partitions' own inputs are endpoints too, and keep the figures above.
+set partitions [get_cells {u_slice* u_fit}]
+set partition_names {}
+foreach partition $partitions {
+  lappend partition_names [get_full_name $partition]
+}
+set partition_outputs [get_pins -of_objects $partitions -filter "direction==output"]
 set result_register_clocks {}
 foreach endpoint [get_fanout -from $partition_outputs -endpoints_only -flat] {
   set register [get_cells -quiet -of_objects $endpoint]
-  if {$register ne ""} {
+  if {$register ne "" && [get_full_name $register] ni $partition_names} {
     lappend result_register_clocks {*}[get_pins -of_objects $register -filter "is_register_clock==1"]
   }
 }
