@@ -556,8 +556,8 @@ Top floorplan
   end, and the formatter and the result pins at its south end.
 - The scan ports of each partition's chains are beside that partition: a
   slice's inputs on the west edge and its outputs on the east edge at the
-  middle of the slice, the fit engine's inputs on the west edge at the middle of
-  slice 0 and its outputs on the east edge at its own middle. The top's own
+  middle of the slice, the fit engine's inputs on the east edge just south of
+  it and its outputs on the east edge at its own middle. The top's own
   scan inputs are on the west edge below the ingress pins, and its outputs on
   the east edge above the result pins.
 

@@ -43,6 +43,8 @@ set targets {
     macros pins_east
     pins {
       {INPUT res_tready east {M4 M6}}
+      {INPUT {scan_in\[1[6-9]\]} east {M6}}
+      {INPUT {scan_in\[2[01]\]} east {M6}}
       {INPUT * west {M4 M6}}
       {OUTPUT ing_ready west {M4 M6}}
       {OUTPUT * east {M4 M6}}

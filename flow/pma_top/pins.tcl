@@ -48,10 +48,10 @@ pma_place_edge_pins east $east_other 41 52 {M4 M6}
 
 # PARTITION SCAN PORTS
 # A slice's scan inputs are on the west edge and its scan outputs on the east edge, at the middle
-# of the slice; the fit engine's inputs at the middle of slice 0, its outputs at its own middle.
-# From the middle of the west edge the fit engine's scan inputs ran 280 um further and missed
-# their budget in the functional mode by 112 ps. M6 only, because the memories stand against the
-# west edge and block M4.
+# of the slice. The fit engine's scan ports are on the east edge, its inputs just south of it and
+# its outputs at its own middle. From the west edge its inputs crossed the slice column through a
+# channel and reached it with up to 571 ps of slew (eleventh full pass, global route). M6 only,
+# because the memories stand against the west edge and block M4.
 lassign $::env(PMA_SLICE_SIZE) slice_width slice_height
 lassign $::env(PMA_FIT_SIZE) fit_width fit_height
 set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
@@ -61,7 +61,7 @@ for {set index 0} {$index < 4} {incr index} {
   pma_place_edge_pins west [dict get $partition_scan "slice$index in"] [expr {$centre - 4}] [expr {$centre + 4}] {M6}
   pma_place_edge_pins east [dict get $partition_scan "slice$index out"] [expr {$centre - 4}] [expr {$centre + 4}] {M6}
 }
-set centre [expr {$core_top - $slice_height / 2}]
-pma_place_edge_pins west [dict get $partition_scan "fit in"] [expr {$centre + 6}] [expr {$centre + 14}] {M6}
+set fit_bottom [expr {$core_top - $fit_height}]
+pma_place_edge_pins east [dict get $partition_scan "fit in"] [expr {$fit_bottom - 10}] [expr {$fit_bottom - 2}] {M6}
 set centre [expr {$core_top - $fit_height / 2}]
 pma_place_edge_pins east [dict get $partition_scan "fit out"] [expr {$centre + 6}] [expr {$centre + 14}] {M6}
