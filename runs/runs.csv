@@ -118,3 +118,7 @@ top tenth full pass (route before ECO),71ee017,pma_top,5_2_route,980,12.7,0,-31.
 top tenth full pass (final after ECO),71ee017,pma_top,6_final,980,29.0,0,2.8,0,0 router,36464,7144,Top: tenth full pass
 same run at 941 ps,71ee017,pma_top,6_final,941,-10.0,-40.2,2.8,0,as above,36464,7144,Top: tenth full pass
 top tenth full pass sign-off (--record; DRC run apart),71ee017,pma_top,signoff,980,29.0,0,2.8,0,0 (judged on 333 of 1664 windows),36464,7144,Top: tenth full pass
+top eleventh pass first attempt (global route; stopped in detailed routing),e79d9dc,pma_top,5_1_grt,980,-28.2,-68.7,4.8,0,not routed,35358,7051,Top: eleventh full pass
+top eleventh full pass (global route),2329855,pma_top,5_1_grt,980,-5.1,-31.4,9.6,0,not routed,34783,6985,Top: eleventh full pass
+top eleventh full pass (final after ECO; flow constraints with partition margins),2329855,pma_top,6_final,980,-46.6,-157.3,10.0,0,0 router,34927,6999,Top: eleventh full pass
+same run at 941 ps,2329855,pma_top,6_final,941,-85.6,-1156.0,10.0,0,as above,34927,6999,Top: eleventh full pass

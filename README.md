@@ -12,8 +12,8 @@ Revision B0 is to be made by timing ECO rounds on the A0 databases at 941 ps.
 
 ![Routed top](runs/pma_top_final.png)
 
-The picture is the routed `pma_top` of its tenth full pass (built with the
-flow of commit 71ee017, die 252.9 x 633.2 um): the west strip with the context
+The picture is the routed `pma_top` of its eleventh full pass (built with the
+flow of commit 2329855, die 252.9 x 633.2 um): the west strip with the context
 and mask macros, the column of four slices, and the fit engine at the north of
 the east strip, drawn from their abstracts, with the top's power grid and its
 M3 wiring in the strips and channels.
@@ -98,7 +98,7 @@ the top is not, and every open item stands in `signoff/pending` with its figure.
   moved by up to 21 ps on `scan_en` and 5 ps on `in_i`, so the top must be
   built again on them.
 - Top, tenth full pass (`runs/top_tenth_pass.rst`; flow of commit 71ee017)
-  is the latest top. It was built in a separate folder from the ninth pass's
+  was built in a separate folder from the ninth pass's
   synthesis on the partition views that the ninth pass used (slice of commit
   12374e1, fit engine of commit 845e5a7), and signed off there with
   `--record` (DRC run apart). Three fixes: the grid leaves out a via stack's
@@ -110,6 +110,19 @@ the top is not, and every open item stands in `signoff/pending` with its figure.
   IR reads 1.09% and 1.40%, and routing, LVS and the levels pass; the
   pending rows for slack, clocks and DRC are removed. Open: one pin's data
   slew, 322.1 ps against 320 ps. At 941 ps the top reads -10.0 ps.
+- Top, eleventh full pass (`runs/top_eleventh_pass.rst`; flow of commit
+  2329855) is the latest top, the first on the partitions of the current
+  flow, built from synthesis in the main build folder at twelve threads and
+  signed off there with `--record` (DRC run apart). The partitions' views are
+  now written at an 80 ps input slew with that slew as each data input's
+  limit, the top's flow takes the OCV inside the partitions as clock
+  uncertainty at their pins, the fit engine's scan inputs moved to the east
+  edge, and the route ECO repairs a slew left after its first round. The slew
+  miss and the flat hold misses are gone, and views and flat timing differ by
+  2.9 ps on the worst path. Open: setup -21.6 ps at SS on 3 paths of the
+  estimate bus from the southern slice to the fit engine, whose 193 um
+  segment in the channel east of the slice column read 325 ps after routing;
+  the ECO repairs setup by sizing only.
 - Timing across the levels: the top's SDCs take their port reference among
   the top's own registers when the partitions' netlists are read too, as the
   constraints specify (commit 554c041). On the ninth pass with the signed-off
@@ -120,7 +133,9 @@ the top is not, and every open item stands in `signoff/pending` with its figure.
   the fit engine), hold -6.4 ps in func and -8.4 ps in shift, every miss on a
   path across a partition boundary. The partitions' timing views leave out
   the 5% OCV inside them, about 22 ps of the 60 ps by which the views read
-  better than the flat netlist on the ninth pass's worst path.
+  better than the flat netlist on the ninth pass's worst path. On the
+  eleventh pass: setup -24.5 ps at SS on the same 3 estimate bus paths that
+  the top's sign-off finds short, hold +9.7 ps in func and +10.0 ps in shift.
 
 RTL freeze was declared at commit c14c453: from then on an RTL change needs a
 reason from a report, a review or a failing test. The outlines are frozen with
@@ -132,13 +147,12 @@ it (specification, section "Outlines at RTL freeze"):
 | `pma_fit` | 69.444 x 133.920 | 67.284 x 131.760 | 9,300 |
 | `pma_top` | 252.936 x 633.150 | 250.776 x 632.070 | 160,146 |
 
-The top's figures come from its tenth full pass, built with the flow of
-commit 71ee017 at eight threads in a separate folder on the partition views of
-commits 12374e1 and 845e5a7, and signed off there with `--record` at that
-commit. The partitions' figures come from their builds with the flow of commit
-7202b99 at four threads, signed off with `--record` at commit fde45f7 (the
-timing across the levels still uses the builds before, of commits 12374e1 and
-845e5a7, on which the top was built). The
+The top's figures come from its eleventh full pass, built with the flow of
+commit 2329855 at twelve threads in the main build folder on the partitions'
+current views, and signed off there with `--record` at that commit. The
+partitions' figures come from their builds with the flow of commit 7202b99 at
+four threads, signed off with `--record` at commit fde45f7; their views were
+written again with the flow of commit 851ec9e, from the same databases. The
 sixth, seventh and eighth top passes (commits 554c041, 31fb180 and 1642190)
 stopped before their final databases.
 
@@ -151,23 +165,24 @@ stopped before their final databases.
 | Mutants | sign-off's bars | pass at every level (90% killed); survivors written up in the verification notes | `signoff run` mutants | b3b33ee |
 | Slice sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +12.8 ps, hold +17.1 ps, 27 checks pass, the rest not applicable | `signoff run signoff/pma_slice.toml --record`, `runs/partitions_current_flow.rst` | 7202b99 |
 | Fit engine sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +0.7 ps, hold +16.8 ps, 26 checks pass, the rest not applicable | `signoff run signoff/pma_fit.toml --record`, `runs/partitions_current_flow.rst` | 7202b99 |
-| Top sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL on electrical (slew 322.1 ps against 320 ps at one pin, since listed as pending); slack (setup +29.0 ps, hold +2.8 ps) and clocks failed only on their pending rows, since removed; levels passed when run again after the partitions' runs in the same folder; 24 checks pass | `signoff run signoff/pma_top.toml --record` (every check but DRC) in the tenth pass's folder, `runs/top_tenth_pass.rst` | 71ee017 |
-| Top clock tree | balanced, hold met | hold +8.3 ps at FF after the tree, +9.7 ps after the global route, -31.5 ps after routing, +2.8 ps after the ECO; 4 + 545 balancing buffers; port registers up to 43.5 ps from the mean in sign-off (limit 49 ps); clock slew 33.6 ps at TT (limit 60 ps) | `runs/top_tenth_pass.rst` | 71ee017 |
-| Setup at 941 ps (B0), routed | reported | slice -26.2 ps, fit engine -25.4 ps, top -10.0 ps (TNS -40.2 ps) (flow, extracted) | slice and fit engine of `runs/partitions_current_flow.rst`, top of `runs/top_tenth_pass.rst` | 7202b99, 7202b99, 71ee017 |
-| Timing across the levels | met in both modes | setup -29.3 ps at SS (5 endpoints, a scan input path into the fit engine), hold -6.4 ps at FF in func and -8.4 ps in shift; listed as pending | `make check-flat-timing-pma_top` on the tenth pass and the partitions it was built on | 71ee017 |
+| Top sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL on slack (setup -21.6 ps at SS on 3 estimate bus paths into the fit engine), ir (2.002% on VSS) and electrical (only its pending row, since removed); hold +9.7 ps; 25 checks pass, DRC run apart | `signoff run signoff/pma_top.toml --record` (every check but DRC), `runs/top_eleventh_pass.rst` | 2329855 |
+| Top clock tree | balanced, hold met | hold +9.9 ps at FF after the tree, +9.6 ps after the global route, -16.6 ps after routing, +10.0 ps after the ECO (flow); port registers within 24.6 ps of the mean in sign-off (limit 49 ps); clock slew 31.3 ps at TT (limit 60 ps); `core_clk` insertion 700.9 to 789.3 ps at SS | `runs/top_eleventh_pass.rst`, own skew check | 2329855 |
+| Setup at 941 ps (B0), routed | reported | slice -26.2 ps, fit engine -25.4 ps (flow, extracted); top -85.6 ps (TNS -1,156 ps) on the flow's constraints, which carry 25 ps more setup uncertainty at the partitions' clock pins | slice and fit engine of `runs/partitions_current_flow.rst`, top of `runs/top_eleventh_pass.rst` | 7202b99, 7202b99, 2329855 |
+| Timing across the levels | met in both modes | setup -24.5 ps at SS (3 endpoints, the estimate bus paths that the top's sign-off finds short); hold +9.7 ps at FF in func and +10.0 ps in shift; listed as pending | `make check-flat-timing-pma_top` on the eleventh pass and the partitions it was built on | 2329855 |
 | Slice utilization over the rows, placed | 52% | 51.2% | own utilization check | 7202b99 |
 | Fit engine utilization over the rows, placed | 58% | 58.3% | own utilization check | 7202b99 |
-| Channels between partitions | at most 12 um | 11.83 to 11.96 um | own channel check on the routed top | 71ee017 |
-| Reserved M7 tracks | no top shape | none on 1,318 reserved tracks | own check on the routed top | 71ee017 |
-| Static IR drop | 1% per partition, 2% top | slice and fit engine pass (`signoff run` ir); top 1.09% on VDD and 1.40% on VSS (tenth pass, sign-off, bump sources of the plan) | `signoff run` ir | 7202b99, 7202b99, 71ee017 |
-| SLVT share | at most 32% (20% planned) | slice 4.6%, fit engine 2.4%, top 0% | own check | 7202b99, 7202b99, 71ee017 |
-| Scan chains | every chain flushes | 33 top chains, 29,636 flops, at the routed netlists | `make pma_top-scan-shift SCAN_SOURCE=6_final` | 71ee017 |
-| DRC, LVS | clean | slice and fit engine clean; top: LVS clean, DRC no judged marker on the 333 of 1,664 windows that the deck draws (120,737 markers in 19 unjudged stock rules) | `signoff run` drc, lvs | 7202b99, 7202b99, 71ee017 |
+| Channels between partitions | at most 12 um | 11.83 to 11.96 um | own channel check on the routed top | 2329855 |
+| Reserved M7 tracks | no top shape | none on 1,318 reserved tracks | own check on the routed top | 2329855 |
+| Static IR drop | 1% per partition, 2% top | slice and fit engine pass (`signoff run` ir); top 1.925% on VDD and 2.002% on VSS (eleventh pass, sign-off, bump sources of the plan; VSS listed as pending) | `signoff run` ir | 7202b99, 7202b99, 2329855 |
+| SLVT share | at most 32% (20% planned) | slice 4.6%, fit engine 2.4%, top 0% | own check | 7202b99, 7202b99, 2329855 |
+| Scan chains | every chain flushes | 33 top chains, 29,636 flops, at the routed netlists | `make pma_top-scan-shift SCAN_SOURCE=6_final` | 2329855 |
+| DRC, LVS | clean | slice and fit engine clean; top: LVS clean (eleventh pass); DRC of the eleventh pass not finished (stopped after 215 of 333 windows), on the tenth pass no judged marker on the 333 of 1,664 windows that the deck draws (120,737 markers in 19 unjudged stock rules) | `signoff run` drc, lvs | 7202b99, 7202b99, 2329855 (LVS), 71ee017 (DRC) |
 
 Timing rests on the SRAM macros' typical-only model with a 10% derate, so it
 is an estimate. The slice's RTL is that of the first full pass; only the
 top's RTL, which its testbench runs include, changed since. The
-partitions are built on four threads and the top on eight; a level's results
+partitions are built on four threads and the top on twelve (eight up to its
+tenth pass); a level's results
 repeat only at its own count, and from commit 7202b99 on also in the names
 that the tree stage gives its buffers (`runs/top_ninth_pass.rst`).
 
@@ -228,7 +243,7 @@ Other targets:
   <level>-outline` prints the outline that the placed area asks for. Every
   level's route stage ends with an ECO on the routed database
   (`flow/common/route_eco.tcl`; its log lines `ECO before`, `ECO first` and,
-  where hold still misses after one round, `ECO second`).
+  where hold, slew or capacitance still misses after one round, `ECO second`).
 - `make signoff`: every level to GDS, `signoff run` on each level into
   `build/signoff/<level>`, then `make signoff-checks`, the project's own checks
   (timing across the levels, clock tree, utilization, channels, SLVT share,
