@@ -146,9 +146,10 @@ channel between the slice column and the east strip (x = 167.4 um), against
 1.09% and 1.40% in the tenth pass; the cause is not traced. The power figure
 is 214.9 mW with the partitions' own runs counted (the tenth pass's 34.6 mW
 came from a folder that held no partition runs when its power check ran). LVS, routing, clocks, levels
-and the rest pass. DRC, run apart, had drawn 215 of its 333 windows when this
-record was written and was stopped with the session, so this pass has no DRC
-result.
+and the rest pass. DRC, run apart with its own ``--out``, passes: no marker
+in the rules that sign-off judges on the 333 of the die's 1,664 windows that
+the deck draws (120,109 markers in 20 stock rules that sign-off does not
+judge).
 
 Timing across the levels
 ------------------------

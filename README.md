@@ -165,7 +165,7 @@ stopped before their final databases.
 | Mutants | sign-off's bars | pass at every level (90% killed); survivors written up in the verification notes | `signoff run` mutants | b3b33ee |
 | Slice sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +12.8 ps, hold +17.1 ps, 27 checks pass, the rest not applicable | `signoff run signoff/pma_slice.toml --record`, `runs/partitions_current_flow.rst` | 7202b99 |
 | Fit engine sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +0.7 ps, hold +16.8 ps, 26 checks pass, the rest not applicable | `signoff run signoff/pma_fit.toml --record`, `runs/partitions_current_flow.rst` | 7202b99 |
-| Top sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL on slack (setup -21.6 ps at SS on 3 estimate bus paths into the fit engine), ir (2.002% on VSS) and electrical (only its pending row, since removed); hold +9.7 ps; 25 checks pass, DRC run apart | `signoff run signoff/pma_top.toml --record` (every check but DRC), `runs/top_eleventh_pass.rst` | 2329855 |
+| Top sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL on slack (setup -21.6 ps at SS on 3 estimate bus paths into the fit engine), ir (2.002% on VSS) and electrical (only its pending row, since removed); hold +9.7 ps; 25 checks pass, and DRC, run apart, passes | `signoff run signoff/pma_top.toml --record` (every check but DRC), `runs/top_eleventh_pass.rst` | 2329855 |
 | Top clock tree | balanced, hold met | hold +9.9 ps at FF after the tree, +9.6 ps after the global route, -16.6 ps after routing, +10.0 ps after the ECO (flow); port registers within 24.6 ps of the mean in sign-off (limit 49 ps); clock slew 31.3 ps at TT (limit 60 ps); `core_clk` insertion 700.9 to 789.3 ps at SS | `runs/top_eleventh_pass.rst`, own skew check | 2329855 |
 | Setup at 941 ps (B0), routed | reported | slice -26.2 ps, fit engine -25.4 ps (flow, extracted); top -85.6 ps (TNS -1,156 ps) on the flow's constraints, which carry 25 ps more setup uncertainty at the partitions' clock pins | slice and fit engine of `runs/partitions_current_flow.rst`, top of `runs/top_eleventh_pass.rst` | 7202b99, 7202b99, 2329855 |
 | Timing across the levels | met in both modes | setup -24.5 ps at SS (3 endpoints, the estimate bus paths that the top's sign-off finds short); hold +9.7 ps at FF in func and +10.0 ps in shift; listed as pending | `make check-flat-timing-pma_top` on the eleventh pass and the partitions it was built on | 2329855 |
@@ -176,7 +176,7 @@ stopped before their final databases.
 | Static IR drop | 1% per partition, 2% top | slice and fit engine pass (`signoff run` ir); top 1.925% on VDD and 2.002% on VSS (eleventh pass, sign-off, bump sources of the plan; VSS listed as pending) | `signoff run` ir | 7202b99, 7202b99, 2329855 |
 | SLVT share | at most 32% (20% planned) | slice 4.6%, fit engine 2.4%, top 0% | own check | 7202b99, 7202b99, 2329855 |
 | Scan chains | every chain flushes | 33 top chains, 29,636 flops, at the routed netlists | `make pma_top-scan-shift SCAN_SOURCE=6_final` | 2329855 |
-| DRC, LVS | clean | slice and fit engine clean; top: LVS clean (eleventh pass); DRC of the eleventh pass not finished (stopped after 215 of 333 windows), on the tenth pass no judged marker on the 333 of 1,664 windows that the deck draws (120,737 markers in 19 unjudged stock rules) | `signoff run` drc, lvs | 7202b99, 7202b99, 2329855 (LVS), 71ee017 (DRC) |
+| DRC, LVS | clean | slice and fit engine clean; top: LVS clean, DRC no judged marker on the 333 of 1,664 windows that the deck draws (120,109 markers in 20 unjudged stock rules) | `signoff run` drc, lvs (DRC run apart) | 7202b99, 7202b99, 2329855 |
 
 Timing rests on the SRAM macros' typical-only model with a 10% derate, so it
 is an estimate. The slice's RTL is that of the first full pass; only the
