@@ -26,6 +26,7 @@ export ADDITIONAL_GDS = $(PMA_VIEW_ROOT)/pma_slice/results/6_final.gds $(PMA_VIE
 include $(PMA_LEVEL_DIR)floorplan.mk
 
 export PRE_TAPCELL_TCL = $(PMA_FLOW)/pma_top/m7_tracks.tcl
+export POST_DETAIL_PLACE_TCL = $(PMA_FLOW)/pma_top/long_wires.tcl
 export POST_PDN_TCL = $(PMA_FLOW)/pma_top/pdn_stacks.tcl
 
 # CLOCK TREE

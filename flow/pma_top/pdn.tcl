@@ -42,6 +42,18 @@ set m5_offset [expr {fmod($slice_west - 2.0 - 0.1 - 0.252 - $core_x, 5.4)}]
 utl::info FLW 993 [format "slice pins' middle at %.3f um, M9 offset %.3f um, M5 offset %.3f um" \
   $slice_middle $m9_offset $m5_offset]
 
+# CHANNEL PAIRS
+# The strip's phase leaves the channel's rows beside the slices 4.7 um from an M5 pair, and north
+# of the strip the channel's M6 pieces met one pair only and were trimmed with their stacks (14 mV
+# at the channel's north end on the eleventh full pass). So one more pair stands 0.1 um outside
+# the band on either side of the channel.
+set fit_west [expr {[[[$block findInst u_fit] getBBox] xMin] / double($dbu)}]
+set slice_east [expr {[$slice_box xMax] / double($dbu)}]
+set channel_offsets [list [expr {$slice_east + 2.0 + 0.1 + 0.06 - $core_x}] \
+  [expr {$fit_west - 2.0 - 0.1 - 0.252 - $core_x}]]
+utl::info FLW 995 [format "channel M5 pairs centred from %.3f um and %.3f um" \
+  [expr {[lindex $channel_offsets 0] + $core_x}] [expr {[lindex $channel_offsets 1] + $core_x}]]
+
 # CORE GRID
 # The strips and channels have the partitions' grid: rails on M1 and M2, M5 and M6 straps.
 # M8 and M9 carry power over the whole die and hold the supply pins; pdn_stacks.tcl joins them
@@ -51,6 +63,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $m5_offset
+foreach offset $channel_offsets {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $offset \
+    -number_of_straps 1
+}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 10.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 10.0 -offset $m9_offset
