@@ -27,6 +27,9 @@ include $(PMA_LEVEL_DIR)floorplan.mk
 
 export PRE_TAPCELL_TCL = $(PMA_FLOW)/pma_top/m7_tracks.tcl
 export POST_DETAIL_PLACE_TCL = $(PMA_FLOW)/pma_top/long_wires.tcl
+# The tree stage's setup repair took out 66 buffers, among them those of long_wires.tcl on 48 wires
+# of 110 to 196 um, because the placement estimate read them as faster without.
+export SKIP_BUFFER_REMOVAL = 1
 export POST_PDN_TCL = $(PMA_FLOW)/pma_top/pdn_stacks.tcl
 
 # CLOCK TREE
