@@ -563,7 +563,12 @@ Top floorplan
 
 The ingress bus to the slices is about 200 bits and the result and estimate
 buses back are about 300 bits. They run north and south in the strips, or on M7
-over the slice column, and enter each slice at its west or east edge.
+over the slice column, and enter each slice at its west or east edge. After
+detailed placement the top's wires are split to at most 100 um. In the eleventh
+full pass a 193 um piece of an estimate bus, routed on M3 in the channel east of
+the slice column, read 325 ps where the global route's estimate had read 179 ps.
+The top's later repairs take out no buffer, because the tree stage's setup
+repair, judged on the placement estimate, took out the buffers of 48 split wires.
 
 Power grid
 ~~~~~~~~~~
@@ -589,6 +594,11 @@ at the chip's bumps, modelled as source points on M9 under 16 um pads on a
   along the slices' west edge. The tree's buffers for the slice clock pins
   stand in that band, and up to 7 um of rail to the last strap gave them the
   worst drop.
+- One more M5 pair stands 0.1 um outside the band on either side of the channel
+  between the slice column and the east strip. Without them the rows beside
+  the slices were 4.7 um from a pair, and north of the strip the channel's M6
+  straps met one pair only, so the grid generator trimmed them and no stack
+  reached those rows (14 mV of drop at the channel's north end).
 
 Clock trees
 ~~~~~~~~~~~
