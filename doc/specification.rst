@@ -475,9 +475,9 @@ Channels, layers and Vt
 - LVT is unrestricted. SLVT is at most 32% of the cells at every level in both
   revisions. A0 uses at most 20%, so the B0 rounds have 12 points of room for Vt
   swaps.
-- Synthesis maps to LVT and RVT only. In the slice and the fit engine every
-  repair after synthesis may also take SLVT, so that SLVT goes only to the
-  cells of paths that a repair finds short. The top uses LVT and RVT.
+- Synthesis maps to LVT and RVT only. At every level each repair after
+  synthesis may also take SLVT, so that SLVT goes only to the cells of paths
+  that a repair finds short.
 
 IR drop
 ~~~~~~~

@@ -18,7 +18,7 @@ FLOW_B0_PERIOD := 941
 FLOW_ECO_LEVELS := pma_top pma_slice pma_fit
 # Levels that load SLVT (their config.mk) for the repairs after synthesis. Synthesis itself maps
 # to LVT and RVT only, so that SLVT goes only where a repair finds a failing path.
-FLOW_SLVT_LEVELS := pma_slice pma_fit
+FLOW_SLVT_LEVELS := pma_slice pma_fit pma_top
 # Levels that keep their port registers near the clock's mean after the tree and again in the
 # route ECO (flow/common/port_registers.tcl). The top runs the step in its own tree script.
 FLOW_PORT_LEVELS := pma_top pma_slice

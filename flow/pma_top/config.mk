@@ -3,6 +3,10 @@ PMA_LEVEL_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 # The partitions' RTL is read for elaboration only; they are black boxes here.
 export PMA_LEVEL_FILES = $(sort $(wildcard $(PMA_ROOT)/rtl/top/*.sv $(PMA_ROOT)/rtl/slice/*.sv $(PMA_ROOT)/rtl/fit/*.sv))
 
+# SLVT serves the repairs after synthesis only (FLOW_SLVT_LEVELS in flow/flow.mk). With LVT and RVT
+# alone the route ECO, which repairs setup by sizing and Vt swaps, left the estimate bus from the
+# southern slice to the fit engine 4.0 ps short in sign-off (twelfth full pass).
+export ASAP7_USE_VT = LVT RVT SLVT
 include $(PMA_LEVEL_DIR)../common/common.mk
 
 # PARTITIONS
