@@ -122,3 +122,7 @@ top eleventh pass first attempt (global route; stopped in detailed routing),e79d
 top eleventh full pass (global route),2329855,pma_top,5_1_grt,980,-5.1,-31.4,9.6,0,not routed,34783,6985,Top: eleventh full pass
 top eleventh full pass (final after ECO; flow constraints with partition margins),2329855,pma_top,6_final,980,-46.6,-157.3,10.0,0,0 router,34927,6999,Top: eleventh full pass
 same run at 941 ps,2329855,pma_top,6_final,941,-85.6,-1156.0,10.0,0,as above,34927,6999,Top: eleventh full pass
+top twelfth full pass (global route),3ec00b7,pma_top,5_1_grt,980,0.0,0,5.9,0,not routed,35563,,Top: twelfth full pass
+top twelfth full pass (final after ECO; flow constraints with partition margins),3ec00b7,pma_top,6_final,980,-29.0,-98.7,9.4,0,0 router,35683,7078,Top: twelfth full pass
+same run at 941 ps,3ec00b7,pma_top,6_final,941,-68.0,-1134.7,9.4,0,as above,35683,7078,Top: twelfth full pass
+top twelfth full pass sign-off (--record; DRC and scan flush not read),3ec00b7,pma_top,signoff,980,-4.0,-7.9,9.8,0,not read,35683,7078,Top: twelfth full pass

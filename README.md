@@ -20,122 +20,51 @@ M3 wiring in the strips and channels.
 
 ## Status
 
-Every level has been taken to GDS and run through sign-off in full. The fit
-engine and the slice, built with the flow of commit 7202b99, are signed off
-with SIGNOFF PASS;
-the top is not, and every open item stands in `signoff/pending` with its figure.
+Every level has been taken to GDS and run through sign-off in full. The slice
+and the fit engine, built with the flow of commit 7202b99, are signed off with
+SIGNOFF PASS. The top is not, and every open item stands in `signoff/pending`
+with its figure.
 
-- Partitions (flow of commit 845e5a7, `runs/partition_slvt.rst`): SLVT is
-  loaded for every repair after synthesis, which still maps to LVT and RVT,
-  and both partitions end their route stage with the ECO. Built again in the
-  main build folder and signed off with `--record`: the fit engine gives
-  SIGNOFF PASS (setup +0.6 ps, hold +16.8 ps, 2.4% SLVT); the slice gave
-  SIGNOFF OPEN, setup -1.8 ps on 8 input port paths, hold +14.1 ps, 4.5% SLVT.
-- Slice input port paths (`runs/slice_input_paths.rst`): the input port
-  registers sat on free-tree leaves 60 to 81 ps behind their parent at FF, so
-  their paths carried hold buffers that setup then missed by. Five attempts
-  failed; the sixth is the slice's flow now. The top's port register step runs
-  in the slice too, the slice's inputs take a minimum delay of 18 ps (below
-  the launching register's clock to output at FF), and each input port's
-  buffer and register are placed next to the port after global placement.
-  Signed off with `--record`: SIGNOFF PASS, setup +11.4 ps, hold +12.7 ps,
-  4.6% SLVT, 38,490 cells.
-- Top, fifth full pass (`runs/top_fifth_pass.rst`; flow of commit de96685),
-  on the partitions before SLVT, signed off with `--record`: routing, LVS,
-  port register skew and slew pass, hold met (+4.6 ps); open: setup -1.0 ps
-  at SS on one endpoint, static drop 4.56% on VDD and 3.83% on VSS at the
-  slices' supply pins against 2%, and the partitions. DRC (run apart) finds
-  no marker in the rules that sign-off judges, on the 333 of the die's 1,664
-  windows that it draws.
-- Top power grid (commit 554c041, `runs/top_grid_trials.rst`): M8 and M9 are
-  2 um wide on a 10 um pitch, one bump column of each rail stands on the line
-  where sign-off draws the slices' current, and the strip's M5 straps are
-  phased beside the slices' west edge. Trials on the fifth pass's database
-  read 1.15% and 1.34% against 4.20% and 3.55%; the IR analysis on the sixth
-  pass's routed database read 1.15% and 1.35% (not a sign-off run).
-- Top, sixth full pass (`runs/top_sixth_pass.rst`; flow of commit 554c041)
-  stopped in the route stage's ECO, killed by the kernel for memory while two
-  partition builds ran beside it. After routing, port registers of `core_clk`
-  stood up to 58.2 ps after the mean, against sign-off's 49 ps.
-- Top, seventh full pass (`runs/top_seventh_pass.rst`; flow of commit
-  31fb180, partitions of commit 845e5a7): the port register step now moves a
-  late register with no good leaf near it earlier with its whole branch, and
-  at the clock tree the farthest port register went from 76.7 ps to 24.3 ps.
-  The pass stopped at the global route: a tree net from the west strip to the
-  east strip found no horizontal layer over the slices, went 80 um out of its
-  way to a channel, and the east strip's flops were clocked 450 ps late
-  (setup -579 ps, hold -476 ps). Commit 0f52222 cuts such nets with two tree
-  buffers at the ends of the nearest channel. On the same placement the global
-  route then read setup -4.5 ps, hold +7.1 ps and no overflow; its detailed
-  routing was stopped at the end of the session.
-- Top, eighth full pass (`runs/top_eighth_pass.rst`; flow of commit
-  1642190): after detailed routing setup read +23.2 ps and hold -38.4 ps, with
-  no router violation. The route ECO's port register round took out the far
-  buffer of a slice column crossing, and the session crashed after the hold
-  repair. Commit 06b9775 lets the ECO move leaves only. The route stage, run
-  again from the same tree database, passed that point, and the ECO's first
-  round read setup -1.8 ps and hold -47.4 ps, one endpoint each. Its second
-  round was stopped by the end of the session.
-- Top, ninth full pass (`runs/top_ninth_pass.rst`; flow of commit c5482b6,
-  on the signed-off partitions) was built from synthesis and
-  signed off with `--record` (DRC run apart). The tree stage's port register
-  step had stopped on EST-0104 after taking out a branch, fixed in commit
-  c5482b6. Routing ended with no violation, the route ECO's two rounds left
-  setup at -0.8 ps on one endpoint and hold at +9.7 ps (+0.6 ps in sign-off),
-  and the new power
-  grid reads 1.14% on VDD and 1.42% on VSS against 2% in sign-off. Open:
-  setup -0.8 ps at SS on one endpoint; port register skew 56.2 ps against
-  49 ps (46 result registers clocked through the slice column crossing, which
-  routing made later than the tree stage's estimate); clock slew 157.3 ps at
-  one register pin 133 um from its tree buffer; DRC, run apart, finds 4
-  markers of M8 spacing in the grid's straps. Routing, LVS, IR, the own
-  layout checks and the scan flush of all 33 chains pass.
-- Partitions built again (`runs/partitions_current_flow.rst`): both were
-  built again from the tree stage on the flow of commit 7202b99, whose tree
-  stage names its buffers the same way in every run, and signed off with
-  `--record`: the slice SIGNOFF PASS, setup +12.8 ps, hold +17.1 ps; the fit
-  engine SIGNOFF PASS, setup +0.7 ps, hold +16.8 ps. The slice's timing views
-  moved by up to 21 ps on `scan_en` and 5 ps on `in_i`, so the top must be
-  built again on them.
-- Top, tenth full pass (`runs/top_tenth_pass.rst`; flow of commit 71ee017)
-  was built in a separate folder from the ninth pass's
-  synthesis on the partition views that the ninth pass used (slice of commit
-  12374e1, fit engine of commit 845e5a7), and signed off there with
-  `--record` (DRC run apart). Three fixes: the grid leaves out a via stack's
-  M8 pad beside an M8 strap of its own net (commit 556eb9c), the tree stage
-  moves a register far from its leaf buffer, and it holds the port registers
-  to 12 ps of the mean, since routing moved them up to 32 ps (commit 71ee017).
-  Sign-off: setup +29.0 ps, hold +2.8 ps, port register skew 43.5 ps and
-  clock slew 33.6 ps pass, DRC finds no judged marker on its 333 windows,
-  IR reads 1.09% and 1.40%, and routing, LVS and the levels pass; the
-  pending rows for slack, clocks and DRC are removed. Open: one pin's data
-  slew, 322.1 ps against 320 ps. At 941 ps the top reads -10.0 ps.
-- Top, eleventh full pass (`runs/top_eleventh_pass.rst`; flow of commit
-  2329855) is the latest top, the first on the partitions of the current
-  flow, built from synthesis in the main build folder at twelve threads and
-  signed off there with `--record` (DRC run apart). The partitions' views are
-  now written at an 80 ps input slew with that slew as each data input's
-  limit, the top's flow takes the OCV inside the partitions as clock
-  uncertainty at their pins, the fit engine's scan inputs moved to the east
-  edge, and the route ECO repairs a slew left after its first round. The slew
-  miss and the flat hold misses are gone, and views and flat timing differ by
-  2.9 ps on the worst path. Open: setup -21.6 ps at SS on 3 paths of the
-  estimate bus from the southern slice to the fit engine, whose 193 um
-  segment in the channel east of the slice column read 325 ps after routing;
-  the ECO repairs setup by sizing only.
-- Timing across the levels: the top's SDCs take their port reference among
-  the top's own registers when the partitions' netlists are read too, as the
-  constraints specify (commit 554c041). On the ninth pass with the signed-off
-  partitions, setup reads -19.3 ps at SS on 4 endpoints (a slice input path
-  from the top's dispatch register, with six hold buffers inside the slice)
-  and hold -0.3 ps at FF in func and -0.8 ps in shift (-60.5 ps of setup on
-  the fifth pass). On the tenth pass: setup -29.3 ps (a scan input path into
-  the fit engine), hold -6.4 ps in func and -8.4 ps in shift, every miss on a
-  path across a partition boundary. The partitions' timing views leave out
-  the 5% OCV inside them, about 22 ps of the 60 ps by which the views read
-  better than the flat netlist on the ninth pass's worst path. On the
-  eleventh pass: setup -24.5 ps at SS on the same 3 estimate bus paths that
-  the top's sign-off finds short, hold +9.7 ps in func and +10.0 ps in shift.
+- Top, twelfth full pass (`runs/top_twelfth_pass.rst`; flow of commit
+  3ec00b7, twelve threads, main build folder) is the latest signed-off top.
+  Its wires are split to 100 um after placement, its repairs keep every buffer,
+  and the grid has one more M5 pair on each side of the channel east of the
+  slice column. Sign-off with `--record`: setup -4.0 ps at SS on 2 estimate
+  bus paths from `u_slice3` to the fit engine, hold +9.8 ps, IR 1.19% on VDD
+  and 1.42% on VSS (passes), and electrical, LVS, the clocks and the levels
+  pass. Timing across the levels reads -6.7 ps of setup on 2 endpoints and
+  passes hold in both modes. The build machine was replaced before this
+  pass's DRC and scan flush were read, and its layout picture was lost, so
+  the picture above is the eleventh pass's.
+- The next top pass loads SLVT for the top's repairs after synthesis, as the
+  partitions do (commit fa33159), since the route ECO repairs setup by sizing
+  and Vt swaps and the top had only LVT and RVT.
+- Partitions (`runs/partition_slvt.rst`, `runs/slice_input_paths.rst`,
+  `runs/partitions_current_flow.rst`): SLVT serves every repair after
+  synthesis, both route stages end with the ECO, and the slice's input port
+  registers are placed next to their ports. Signed off with `--record`: the
+  slice SIGNOFF PASS, setup +12.8 ps, hold +17.1 ps; the fit engine SIGNOFF
+  PASS, setup +0.7 ps, hold +16.8 ps. Their views are written at an 80 ps
+  input slew with that slew as each data input's limit (flow of commit
+  851ec9e, same databases).
+
+Earlier top passes, each with its record in `runs/`:
+
+| Pass | Flow commit | Outcome |
+|---|---|---|
+| fifth | de96685 | setup -1.0 ps, IR 4.56% on VDD |
+| sixth | 554c041 | new grid (IR 1.15% and 1.35%); stopped in the ECO (memory) |
+| seventh | 31fb180 | stopped at the global route: a tree net detoured round the slices (cut in channels since) |
+| eighth | 1642190 | stopped in the ECO: its port register round took out a crossing buffer |
+| ninth | c5482b6 | setup -0.8 ps, port register skew 56.2 ps, clock slew 157.3 ps, 4 DRC markers |
+| tenth | 71ee017 | setup +29.0 ps, hold +2.8 ps, DRC clean; one data slew 322.1 ps against 320 ps |
+| eleventh | 2329855 | setup -21.6 ps on 3 estimate bus paths (a 193 um segment at 325 ps), VSS drop 2.002% |
+
+Timing across the levels is measured by the project's own flat check on the
+final netlists and SPEF of all levels. The partitions' views leave out the
+OCV inside them, so the top's flow takes it as clock uncertainty at their
+clock pins (25 ps setup, 15 ps hold); since then views and flat timing have
+differed by about 3 ps on the worst path.
 
 RTL freeze was declared at commit c14c453: from then on an RTL change needs a
 reason from a report, a review or a failing test. The outlines are frozen with
@@ -147,14 +76,13 @@ it (specification, section "Outlines at RTL freeze"):
 | `pma_fit` | 69.444 x 133.920 | 67.284 x 131.760 | 9,300 |
 | `pma_top` | 252.936 x 633.150 | 250.776 x 632.070 | 160,146 |
 
-The top's figures come from its eleventh full pass, built with the flow of
-commit 2329855 at twelve threads in the main build folder on the partitions'
-current views, and signed off there with `--record` at that commit. The
-partitions' figures come from their builds with the flow of commit 7202b99 at
-four threads, signed off with `--record` at commit fde45f7; their views were
-written again with the flow of commit 851ec9e, from the same databases. The
-sixth, seventh and eighth top passes (commits 554c041, 31fb180 and 1642190)
-stopped before their final databases.
+The top's figures come from its twelfth full pass, built with the flow of
+commit 3ec00b7 at twelve threads in the main build folder on the partitions'
+current views, and signed off there with `--record`; its DRC and scan flush
+were not read, so those rows keep the eleventh pass's (flow of commit 2329855).
+The partitions' figures come from their builds with the flow of commit 7202b99
+at four threads, signed off with `--record` at commit fde45f7; their views
+were written again with the flow of commit 851ec9e, from the same databases.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -165,18 +93,18 @@ stopped before their final databases.
 | Mutants | sign-off's bars | pass at every level (90% killed); survivors written up in the verification notes | `signoff run` mutants | b3b33ee |
 | Slice sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +12.8 ps, hold +17.1 ps, 27 checks pass, the rest not applicable | `signoff run signoff/pma_slice.toml --record`, `runs/partitions_current_flow.rst` | 7202b99 |
 | Fit engine sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +0.7 ps, hold +16.8 ps, 26 checks pass, the rest not applicable | `signoff run signoff/pma_fit.toml --record`, `runs/partitions_current_flow.rst` | 7202b99 |
-| Top sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL on slack (setup -21.6 ps at SS on 3 estimate bus paths into the fit engine), ir (2.002% on VSS) and electrical (only its pending row, since removed); hold +9.7 ps; 25 checks pass, and DRC, run apart, passes | `signoff run signoff/pma_top.toml --record` (every check but DRC), `runs/top_eleventh_pass.rst` | 2329855 |
-| Top clock tree | balanced, hold met | hold +9.9 ps at FF after the tree, +9.6 ps after the global route, -16.6 ps after routing, +10.0 ps after the ECO (flow); port registers within 24.6 ps of the mean in sign-off (limit 49 ps); clock slew 31.3 ps at TT (limit 60 ps); `core_clk` insertion 700.9 to 789.3 ps at SS | `runs/top_eleventh_pass.rst`, own skew check | 2329855 |
-| Setup at 941 ps (B0), routed | reported | slice -26.2 ps, fit engine -25.4 ps (flow, extracted); top -85.6 ps (TNS -1,156 ps) on the flow's constraints, which carry 25 ps more setup uncertainty at the partitions' clock pins | slice and fit engine of `runs/partitions_current_flow.rst`, top of `runs/top_eleventh_pass.rst` | 7202b99, 7202b99, 2329855 |
-| Timing across the levels | met in both modes | setup -24.5 ps at SS (3 endpoints, the estimate bus paths that the top's sign-off finds short); hold +9.7 ps at FF in func and +10.0 ps in shift; listed as pending | `make check-flat-timing-pma_top` on the eleventh pass and the partitions it was built on | 2329855 |
+| Top sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL on slack (setup -4.0 ps at SS on 2 estimate bus paths into the fit engine) and ir (only its pending row, since removed); hold +9.8 ps; the other checks pass, DRC not read | `signoff run signoff/pma_top.toml --record` (every check but DRC), `runs/top_twelfth_pass.rst` | 3ec00b7 |
+| Top clock tree | balanced, hold met | hold +7.2 ps at FF after the tree, +5.9 ps after the global route, -0.8 ps after routing, +9.4 ps after the ECO (flow); port registers of `core_clk` within 18.5 ps of the mean after the tree; sign-off's clock and port register checks pass | `runs/top_twelfth_pass.rst` | 3ec00b7 |
+| Setup at 941 ps (B0), routed | reported | slice -26.2 ps, fit engine -25.4 ps (flow, extracted); top -68.0 ps (TNS -1,135 ps) on the flow's constraints, which carry 25 ps more setup uncertainty at the partitions' clock pins | slice and fit engine of `runs/partitions_current_flow.rst`, top of `runs/top_twelfth_pass.rst` | 7202b99, 7202b99, 3ec00b7 |
+| Timing across the levels | met in both modes | setup -6.7 ps at SS (2 endpoints); hold +9.8 ps at FF in func and +10.4 ps in shift; listed as pending | `make check-flat-timing-pma_top` on the twelfth pass and the partitions it was built on | 3ec00b7 |
 | Slice utilization over the rows, placed | 52% | 51.2% | own utilization check | 7202b99 |
 | Fit engine utilization over the rows, placed | 58% | 58.3% | own utilization check | 7202b99 |
-| Channels between partitions | at most 12 um | 11.83 to 11.96 um | own channel check on the routed top | 2329855 |
-| Reserved M7 tracks | no top shape | none on 1,318 reserved tracks | own check on the routed top | 2329855 |
-| Static IR drop | 1% per partition, 2% top | slice and fit engine pass (`signoff run` ir); top 1.925% on VDD and 2.002% on VSS (eleventh pass, sign-off, bump sources of the plan; VSS listed as pending) | `signoff run` ir | 7202b99, 7202b99, 2329855 |
-| SLVT share | at most 32% (20% planned) | slice 4.6%, fit engine 2.4%, top 0% | own check | 7202b99, 7202b99, 2329855 |
+| Channels between partitions | at most 12 um | 11.83 to 11.96 um | own channel check on the routed top | 3ec00b7 |
+| Reserved M7 tracks | no top shape | none on the reserved tracks | own check on the routed top | 3ec00b7 |
+| Static IR drop | 1% per partition, 2% top | slice and fit engine pass (`signoff run` ir); top 1.19% on VDD and 1.42% on VSS (twelfth pass, sign-off, bump sources of the plan) | `signoff run` ir | 7202b99, 7202b99, 3ec00b7 |
+| SLVT share | at most 32% (20% planned) | slice 4.6%, fit engine 2.4%, top 0% | own check | 7202b99, 7202b99, 3ec00b7 |
 | Scan chains | every chain flushes | 33 top chains, 29,636 flops, at the routed netlists | `make pma_top-scan-shift SCAN_SOURCE=6_final` | 2329855 |
-| DRC, LVS | clean | slice and fit engine clean; top: LVS clean, DRC no judged marker on the 333 of 1,664 windows that the deck draws (120,109 markers in 20 unjudged stock rules) | `signoff run` drc, lvs (DRC run apart) | 7202b99, 7202b99, 2329855 |
+| DRC, LVS | clean | slice and fit engine clean; top: LVS clean (twelfth pass), DRC of the eleventh pass no judged marker on the 333 of 1,664 windows that the deck draws (120,109 markers in 20 unjudged stock rules) | `signoff run` drc, lvs (DRC run apart) | 7202b99, 7202b99, 3ec00b7 (LVS) and 2329855 (DRC) |
 
 Timing rests on the SRAM macros' typical-only model with a 10% derate, so it
 is an estimate. The slice's RTL is that of the first full pass; only the
