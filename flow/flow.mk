@@ -269,7 +269,7 @@ pma_top-netlist:
 	{ echo "# Written by flow/flow.mk from $(call flow_sdc,pma_top), scan_en and test_mode left free"; \
 	  sed -E '/^\s*set_case_analysis\s.*\b(scan_en|test_mode)\b/d' $(call flow_sdc,pma_top) \
 	  $(wildcard flow/pma_top/flow_margin.sdc); } > $(FLOW_BUILD)/pma_top/objects/pma_top_flow.sdc
-	$(call orfs,pma_top) do-yosys-canonicalize do-yosys
+	$(call orfs_synth,pma_top) do-yosys-canonicalize do-yosys
 	@test -s $(FLOW_BUILD)/pma_top/results/1_2_yosys.v
 
 # SIGN-OFF
