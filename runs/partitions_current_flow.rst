@@ -60,3 +60,32 @@ and its views in 162 (slow) and 180 (fast) of their 744 tables: by up to
 ``scan_en``. The top's tenth full
 pass was started on the views of the builds before (runs, "Top: tenth full
 pass"), so the top is not yet built on these partitions.
+
+Built again on a new build machine
+----------------------------------
+
+The build machine was replaced, and both partitions were built again from
+synthesis in an empty build folder, at four threads each side by side
+(``make pma_slice-abstract pma_fit-abstract``, checkout of commit 4ea93db, whose
+partition flow is that of commit 7202b99 with the views of commit 851ec9e).
+Each stage gave the same cells and flow timing as before, and the route ECO
+the same lines:
+
+.. code-block:: text
+
+   ECO first setup 12.8 tns 0.0 failing 0 hold 17.1 tns 0.0 failing 0 hold_slow 44.3 cells 38490
+   ECO first setup 2.4 tns 0.0 failing 0 hold 16.8 tns 0.0 failing 0 hold_slow 50.9 cells 43661
+
+Signed off there with ``--record`` at commit d9a9973:
+
+.. code-block:: text
+
+   SIGNOFF PASS pma_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS pma_fit: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The slice's recorded figures are unchanged. The fit engine's setup slack reads
++0.566 ps against +0.736 ps, its wire length 128,325 um against 128,327 um and
+its power 8.87827 mW against 8.87828 mW, so its detailed routing differs a
+little from the old machine's at the same thread count. Its cells and hold are
+unchanged. The full run took 48 minutes for the slice and 52 minutes for the
+fit engine at two cores each, beside the top's build.

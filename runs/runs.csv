@@ -126,3 +126,7 @@ top twelfth full pass (global route),3ec00b7,pma_top,5_1_grt,980,0.0,0,5.9,0,not
 top twelfth full pass (final after ECO; flow constraints with partition margins),3ec00b7,pma_top,6_final,980,-29.0,-98.7,9.4,0,0 router,35683,7078,Top: twelfth full pass
 same run at 941 ps,3ec00b7,pma_top,6_final,941,-68.0,-1134.7,9.4,0,as above,35683,7078,Top: twelfth full pass
 top twelfth full pass sign-off (--record; DRC and scan flush not read),3ec00b7,pma_top,signoff,980,-4.0,-7.9,9.8,0,not read,35683,7078,Top: twelfth full pass
+slice built again on a new build machine sign-off (--record),4ea93db,pma_slice,signoff,980,12.8,0,17.1,0,0 (drc pass),38490,4836,Partitions: built again on the current flow
+fit engine built again on a new build machine sign-off (--record),4ea93db,pma_fit,signoff,980,0.6,0,16.8,0,0 (drc pass),43661,5856,Partitions: built again on the current flow
+top thirteenth full pass (global route; detailed routing stopped by the end of the session),fa33159,pma_top,5_1_grt,980,0.0,0,4.5,0,not routed,35639,7042,Top: thirteenth full pass
+same run at 941 ps,fa33159,pma_top,5_1_grt,941,-18.6,-113.9,4.5,0,not routed,35639,7042,Top: thirteenth full pass

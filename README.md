@@ -36,9 +36,14 @@ with its figure.
   passes hold in both modes. The build machine was replaced before this
   pass's DRC and scan flush were read, and its layout picture was lost, so
   the picture above is the eleventh pass's.
-- The next top pass loads SLVT for the top's repairs after synthesis, as the
-  partitions do (commit fa33159), since the route ECO repairs setup by sizing
-  and Vt swaps and the top had only LVT and RVT.
+- Top, thirteenth full pass (`runs/top_thirteenth_pass.rst`; flow of commit
+  fa33159, twelve threads) loads SLVT for the top's repairs after synthesis,
+  as the partitions do, since the route ECO repairs setup by sizing and Vt
+  swaps. It was built from an empty build folder on a new build machine to
+  the global route: setup met on the flow's constraints (the worst estimate
+  bus path +29.0 ps), hold +4.5 ps, no overflow, 128 SLVT cells (0.36%) at the
+  tree, and -18.6 ps at 941 ps. Its detailed routing was stopped by the end
+  of the session, so it has no final database or sign-off yet.
 - Partitions (`runs/partition_slvt.rst`, `runs/slice_input_paths.rst`,
   `runs/partitions_current_flow.rst`): SLVT serves every repair after
   synthesis, both route stages end with the ECO, and the slice's input port
@@ -46,7 +51,10 @@ with its figure.
   slice SIGNOFF PASS, setup +12.8 ps, hold +17.1 ps; the fit engine SIGNOFF
   PASS, setup +0.7 ps, hold +16.8 ps. Their views are written at an 80 ps
   input slew with that slew as each data input's limit (flow of commit
-  851ec9e, same databases).
+  851ec9e, same databases). Both were built again from synthesis on the new
+  build machine and signed off there with `--record`: SIGNOFF PASS for both,
+  the slice with the same figures, the fit engine with the same cells and
+  hold and setup +0.6 ps (`runs/partitions_current_flow.rst`).
 
 Earlier top passes, each with its record in `runs/`:
 
@@ -82,7 +90,10 @@ current views, and signed off there with `--record`; its DRC and scan flush
 were not read, so those rows keep the eleventh pass's (flow of commit 2329855).
 The partitions' figures come from their builds with the flow of commit 7202b99
 at four threads, signed off with `--record` at commit fde45f7; their views
-were written again with the flow of commit 851ec9e, from the same databases.
+were written again with the flow of commit 851ec9e, from the same databases,
+and both were built again on a new build machine from the checkout of commit
+4ea93db and signed off there at commit d9a9973, with the same figures but the
+fit engine's setup (+0.6 ps against +0.7 ps).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -91,8 +102,8 @@ were written again with the flow of commit 851ec9e, from the same databases.
 | Testbench runs | all pass | 10 of 10 | `signoff run --only bench` | b3b33ee |
 | Line and branch coverage | 90% | top 99.5% and 98.9%, slice 98.3% and 96.8%, fit engine 98.5% and 96.7% | `signoff run` coverage, in CI | b3b33ee |
 | Mutants | sign-off's bars | pass at every level (90% killed); survivors written up in the verification notes | `signoff run` mutants | b3b33ee |
-| Slice sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +12.8 ps, hold +17.1 ps, 27 checks pass, the rest not applicable | `signoff run signoff/pma_slice.toml --record`, `runs/partitions_current_flow.rst` | 7202b99 |
-| Fit engine sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +0.7 ps, hold +16.8 ps, 26 checks pass, the rest not applicable | `signoff run signoff/pma_fit.toml --record`, `runs/partitions_current_flow.rst` | 7202b99 |
+| Slice sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +12.8 ps, hold +17.1 ps, 27 checks pass, the rest not applicable; the same on the new build machine | `signoff run signoff/pma_slice.toml --record`, `runs/partitions_current_flow.rst` | 7202b99 |
+| Fit engine sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +0.6 ps (+0.7 ps on the old build machine), hold +16.8 ps, 26 checks pass, the rest not applicable | `signoff run signoff/pma_fit.toml --record`, `runs/partitions_current_flow.rst` | 7202b99 |
 | Top sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL on slack (setup -4.0 ps at SS on 2 estimate bus paths into the fit engine) and ir (only its pending row, since removed); hold +9.8 ps; the other checks pass, DRC not read | `signoff run signoff/pma_top.toml --record` (every check but DRC), `runs/top_twelfth_pass.rst` | 3ec00b7 |
 | Top clock tree | balanced, hold met | hold +7.2 ps at FF after the tree, +5.9 ps after the global route, -0.8 ps after routing, +9.4 ps after the ECO (flow); port registers of `core_clk` within 18.5 ps of the mean after the tree; sign-off's clock and port register checks pass | `runs/top_twelfth_pass.rst` | 3ec00b7 |
 | Setup at 941 ps (B0), routed | reported | slice -26.2 ps, fit engine -25.4 ps (flow, extracted); top -68.0 ps (TNS -1,135 ps) on the flow's constraints, which carry 25 ps more setup uncertainty at the partitions' clock pins | slice and fit engine of `runs/partitions_current_flow.rst`, top of `runs/top_twelfth_pass.rst` | 7202b99, 7202b99, 3ec00b7 |
