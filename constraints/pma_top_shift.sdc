@@ -113,7 +113,8 @@ set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_ports {
 set_false_path -hold -from [get_ports {core_rst_n rx_rst_n}]
 
 # RECEIVE FIFO CROSSINGS
-# Every bound is one core period from the launching clock pin, no longer than any write or read interval.
+# Every bound is one core period from the launching clock pin. That is no longer than any write or
+# read interval while the rx_clk period is longer than the core period.
 set fifo u_front.u_rx_fifo
 
 # Gray write pointer into the core synchronizers. Its bits arrive less than one write apart, so the
@@ -128,8 +129,10 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to
 set_false_path -hold -from [get_clocks core_clk] -to $first_stages
 
 # FIFO words, which synthesis names after the entry array. The core side reads an entry only after
-# its synchronized write pointer has been copied, at least three core edges after the write, so one
-# core period leaves two periods to spare.
+# its synchronized write pointer has been copied, at least three core edges after the write. It
+# reads the entry two core cycles after its pop, and the writer can rewrite it four rx_clk edges
+# after the pop, so the read comes first only while two core periods are shorter than four
+# receive periods. One core period holds within that ratio.
 set words [get_cells $fifo.entry*]
 set_max_delay -ignore_clock_latency $core_period -from $words -to [get_clocks core_clk]
 set_false_path -hold -from $words -to [get_clocks core_clk]

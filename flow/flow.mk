@@ -282,5 +282,20 @@ signoff: final
 	for level in $(FLOW_LEVELS); do \
 	  signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
 	done; \
+	$(MAKE) --no-print-directory pma_top-ir-phases || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
+
+# Static IR of the top at the other phases of the chip's bump grid over the die.
+PMA_BUMP_PHASES := x0y0 x25y0 x0y25 x25y25
+.PHONY: pma_top-ir-phases
+pma_top-ir-phases:
+	@status=0; \
+	default=$$(sed -n 's/^bumps = "\(.*\)"/\1/p' signoff/pma_top.toml); \
+	test -n "$$default" || { echo "no default bump phase in signoff/pma_top.toml"; exit 1; }; \
+	for phase in $(PMA_BUMP_PHASES); do \
+	  test "$$phase" = "$$default" && continue; \
+	  signoff run signoff/pma_top.toml -D bumps=$$phase --only power,ir \
+	    --out build/signoff/pma_top_ir_$$phase || status=1; \
+	done; \
 	exit $$status

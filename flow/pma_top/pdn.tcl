@@ -28,10 +28,9 @@ foreach inst [$block getInsts] {
 # STRAP PHASES
 # In sign-off's model a partition draws its current at the middle of its M6 supply pins, so the
 # slices draw theirs along one line down the slice column. A VSS and a VDD strap on M9 straddle
-# that line 1.5 um to either side, and one column of bumps of each rail stands on them
-# (scripts/bump_sources.py). The strips' M5 straps are phased so that a pair ends 0.1 um short of
-# the band along the slices' west edge, where the tree's buffers for the slice clock pins stand
-# and would otherwise hang on up to 7 um of rail.
+# that line 1.5 um to either side. The strips' M5 straps are phased so that a pair ends 0.1 um
+# short of the band along the slices' west edge, where the tree's buffers for the slice clock pins
+# stand and would otherwise hang on up to 7 um of rail.
 set dbu [$block getDbUnitsPerMicron]
 set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set slice_box [[$block findInst u_slice0] getBBox]
