@@ -143,5 +143,5 @@ Five further cases were found by reading the plan.
        ``rx_clk``, while the upstream interface kept running.
      - high
      - ``ing_ready`` falls on an ``rx_clk`` edge from a synchronizer, within
-       three ``rx_clk`` cycles.
+       four ``rx_clk`` cycles.
      - ``core_reset``

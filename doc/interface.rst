@@ -105,6 +105,10 @@ result stream follows AXI4-Stream rules: once ``res_tvalid`` is high, it and
 ``res_tdata`` and ``res_tlast`` hold until a ``core_clk`` edge with
 ``res_tready`` high.
 
+``rx_clk`` must stay below twice the ``core_clk`` frequency, because the
+receive FIFO needs two ``core_clk`` periods to be shorter than four ``rx_clk``
+periods. A faster ``rx_clk`` corrupts the data of accepted beats.
+
 Ingress beats
 -------------
 
@@ -154,11 +158,11 @@ Configuration packets
 ---------------------
 
 Every configuration beat carries an 8-bit tag in ``ing_pos[7:0]``, which the
-response echoes. ``ing_pos[8]`` is the beat index within the packet (0 for the
-first beat, 1 for the second beat of a mask packet). Fields not listed are
-ignored.
+response echoes. ``ing_pos[8]`` is the beat index within a mask packet (0 for
+the first beat, 1 for the second), and is ignored in a context or status beat.
+Fields not listed are ignored.
 
-Context packet (type 1), one beat with ``ing_pos[8]`` = 0:
+Context packet (type 1), one beat:
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +193,7 @@ specification derives from G and the count.
 Mask packet (type 2), two beats:
 
 - both beats carry the same ``ing_chan``, the same tag, and the mask word index
-  ``w`` (0 to 7) in ``ing_modem[2:0]``;
+  ``w`` (0 to 7) in ``ing_modem[2:0]``, while ``ing_modem[10:3]`` may differ;
 - the first beat (``ing_pos[8]`` = 0) holds mask bits 127 to 0 and the second
   (``ing_pos[8]`` = 1) holds bits 255 to 128.
 
@@ -232,7 +236,7 @@ packets.
      - ``ing_chan`` of the request.
    * - modem
      - ``[115:105]``
-     - ``ing_modem`` of the request.
+     - ``ing_modem`` of the request, of the first beat for a mask packet.
    * - tag
      - ``[104:97]``
      - Tag of the request.
@@ -291,7 +295,17 @@ the first probe of a new measurement: the slot takes the channel, modem, count,
 gain, power shift and tag from the entry at that moment, and the measurement
 uses only that copy. When the count is reached the slot is finished. Finished
 slots are drained by result passes one at a time, oldest first, and a slot is
-idle again after its trailer has been sent.
+idle again three cycles after its trailer has entered the output stage, which
+may be before the trailer is taken. The output stage is the two-register skid
+buffer that drives ``res_*``.
+
+A slot therefore stays finished or draining for about 1,000 core cycles after
+its last probe, even with ``res_tready`` high (the pass start, 642 beats and
+the fit). A modem that is probed again at once loses the symbols that arrive
+in that time, two at the nominal clocks. For example, one enabled modem with a
+count of 2, probed with twelve back-to-back symbols at the nominal clocks and
+with ``res_tready`` high, gives three result packets, and six of its symbols
+are dropped.
 
 A context write to a modem whose measurement is accumulating or finished ends
 it (``ABORTED``). A context write to a modem whose measurement is draining
@@ -395,7 +409,7 @@ Fixed codes:
      - 254
    * - Pre-equalizer value of an excluded subcarrier
      - I = Q = ``16'h8000``
-   * - Pre-equalizer value of a zero mean estimate
+   * - Pre-equalizer value of zero sums (A = 0)
      - I = ``16'h7FFF``, Q = 0
 
 Probe reference
@@ -436,7 +450,8 @@ Resets
 ------
 
 - ``core_rst_n`` alone: ``ing_ready`` falls on an ``rx_clk`` edge within four
-  ``rx_clk`` cycles. Beats taken after the reset was asserted are discarded.
+  ``rx_clk`` cycles, and it may rise before it falls. Beats taken until
+  ``ing_ready`` falls are discarded.
   Every measurement, the response queue, the counters, and the context and
   mask tables are lost. A result packet in progress is cut without
   ``res_tlast``. ``res_tvalid`` falls by the second ``core_clk`` edge after the

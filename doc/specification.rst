@@ -184,9 +184,9 @@ states in its section "Resets":
 
 - ``core_rst_n`` alone. The receive side sees the core reset through a
   synchronizer on ``rx_clk`` and lowers ``ing_ready`` on an ``rx_clk`` edge,
-  within three ``rx_clk`` cycles. The running upstream interface therefore
-  sees ``ing_ready`` change only on its own clock edges. Beats
-  taken after the reset was asserted are discarded with the FIFO contents.
+  within four ``rx_clk`` cycles. The running upstream interface therefore
+  sees ``ing_ready`` change only on its own clock edges. Beats taken until
+  ``ing_ready`` falls are discarded with the FIFO contents.
   Every measurement, the response queue, the counters and both tables are lost,
   a result packet in progress is cut without ``res_tlast``, and ``res_tvalid``
   is low for the whole reset. After release the tables are cleared as at
@@ -202,12 +202,13 @@ states in its section "Resets":
 
 No port accepts a transfer while the logic behind it is in reset. ``ing_ready``
 is low while either side of the FIFO is in reset or the tables are being
-cleared. The only beats taken in a core reset are those of the up to three
-``rx_clk`` cycles before ``ing_ready`` falls, which the receive side takes while
-it is itself out of reset and then discards. The top's ``in_`` and ``ctl_``
-valids are low in reset, and the first beat or result step can follow only after
-the tables are cleared, so the partitions' extra reset cycle never meets a
-transfer. A result or estimate that a partition sends in the cycle in which the
+cleared, except in the first four ``rx_clk`` cycles after ``core_rst_n`` falls,
+when it may still be high or rise, and the beats taken are discarded. The
+receive side takes those beats while it is itself out of reset. Section "Resets
+and the FIFO handshake" says when ``ing_ready`` rises there. The top's ``in_``
+and ``ctl_`` valids are low in reset, and the first beat or result step can
+follow only after the tables are cleared, so the partitions' extra reset cycle
+never meets a transfer. A result or estimate that a partition sends in the cycle in which the
 top enters reset is lost with the rest of the measurement. The testbench resets
 each domain alone in mid-traffic and makes an access in the first cycle after
 each reset ends.
@@ -240,8 +241,10 @@ Throughput
 The core takes one beat per cycle. With the receive FIFO never empty a probe
 symbol takes 512 cycles plus the context-switch bubble, at most 520 cycles. The
 testbench prints this as the figure ``symbol_cycles`` from a run in which
-``rx_clk`` is driven faster than ``core_clk`` so that the FIFO stays full, and
-the top's sign-off configuration holds it to 520.
+``rx_clk`` is driven faster than ``core_clk`` so that the FIFO stays full
+(0.75 ns against 0.98 ns), and the top's sign-off configuration holds it to
+520. The receive FIFO allows ``rx_clk`` below twice the ``core_clk`` frequency
+(section "Receive FIFO").
 
 At the nominal clocks the core empties the FIFO faster than the receive side
 can fill it:
@@ -258,10 +261,17 @@ parser for a few cycles while the controller answers it, so a long burst of
 configuration packets can fill the FIFO and lower ``ing_ready`` for a while.
 That is ordinary flow control, and no beat is lost.
 
-The result side keeps up as well. A measurement has at least two probes, so it
-takes at least 1,040 core cycles of ingress, against 642 result beats. When
-``res_tready`` is held low, finished slots wait for their pass and later probes
-into them are dropped and counted. The probe stream never waits for results,
+The results keep up across slots. A measurement has at least two probes, so
+it takes at least 1,040 core cycles of ingress, and a result packet follows
+the one before after about 986 cycles (section "Result throughput").
+
+A slot stays busy for about 1,000 core cycles after its last probe, while its
+pass starts, its 642 beats are sent and the fit is solved, until its trailer
+enters the output stage. A modem that is probed again at once therefore loses
+the symbols that arrive in that time, two at the nominal clocks, where a symbol
+takes 638 core cycles (664 in B0). These probes are dropped and counted. When
+``res_tready`` is held low, finished slots wait longer for their pass, and more
+probes are dropped in the same way. The probe stream never waits for results,
 apart from a full response queue.
 
 Context switch
@@ -355,9 +365,10 @@ In the example 2 x 2 x 4038^2 - 1 has 26 bits, so s = 2. The probes then add
 
 Each probe adds its power I^2 + Q^2 divided by 2^s and rounded, with half
 rounded up and s = 0 exact. The power field saturates at 2^24 - 1. Below
-s = 11 that leaves at least 3 dB of headroom above the power that G predicts,
-and at s = 11 the field holds every clipped sample. A saturated included
-subcarrier sets the saturated flag of the trailer.
+s = 11 that leaves about 3 dB of headroom or more above the power that G
+predicts (just under 3 dB where N G^2 / 2^s = 2^23), and at s = 11 the field
+holds every clipped sample. A saturated included subcarrier sets the saturated
+flag of the trailer.
 
 RxMER range
 ~~~~~~~~~~~

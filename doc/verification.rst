@@ -560,9 +560,9 @@ What is not covered
   ``tests/context_switch.sh`` on the RTL, so the gate-level runs and the
   mutant runs of the bench do not measure it.
 - Cases that the interface leaves open, which the stimulus avoids: a context
-  write with both a bad count and a bad slot, a mask packet whose two beats
-  differ in channel, tag or word, and a context or status beat with
-  ``ing_pos[8]`` set.
+  write with both a bad count and a bad slot, and a mask packet whose two beats
+  differ in channel, tag or word. A context or status beat with ``ing_pos[8]``
+  set is not sent either.
 - The order of responses against result packets, which depends on timing.
   Only the order within each stream is checked.
 - The accuracy of the arithmetic against floating point, which the

@@ -340,11 +340,16 @@ both modes. Each is a ``set_max_delay -ignore_clock_latency`` with a
      - levels that the receive side samples and waits on
 
 A period is one ``core_clk`` period of the mode. The instances lie in
-``u_front.u_rx_fifo``. One core period is shorter than any write or read
-interval of the FIFO, which keeps the Gray pointers one step apart at the
-synchronizers. The core side reads an entry only after the synchronized write
-pointer has been copied into ``wr_copy_q``, at least three core periods after
-the write, so the one-period bound on the words leaves two periods to spare.
+``u_front.u_rx_fifo``. The one-period bounds assume an ``rx_clk`` period longer
+than the core period, as at the rated clocks. One core period is then shorter
+than any write or read interval of the FIFO, which keeps the Gray pointers one
+step apart at the synchronizers. The core side reads an entry only after the
+synchronized write pointer has been copied into ``wr_copy_q``, at least three
+core periods after the write, so the one-period bound on the words leaves two
+periods to spare. A receive clock faster than the core clock is not covered
+by these bounds. The receive FIFO itself works with ``rx_clk`` below twice the
+``core_clk`` frequency (section "Receive FIFO"), and the testbench's saturation
+run drives it at 0.75 ns against 0.98 ns.
 
 Crossings
 ~~~~~~~~~

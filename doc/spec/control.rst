@@ -68,7 +68,7 @@ probe.
      - draining
      - ``COMPLETING``
    * - draining
-     - trailer sent
+     - trailer entered the output stage (3 cycles earlier)
      - idle
      -
 

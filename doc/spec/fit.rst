@@ -137,14 +137,15 @@ The normalization gives every estimate the resolution of a full-scale one,
 which matters for the deep notches of a real channel.
 
 Iterations i = 1 to 15 follow. Iteration i turns clockwise when y ≥ 0:
-x += d round(y / 2^i), y -= d round(x / 2^i) with d = +1 for a clockwise turn
-and -1 otherwise, and round(v / 2^i) = floor((v + 2^(i-1)) / 2^i). The first
-iteration is always clockwise. From iteration 10 on \|y\| < 2^(i-1), so
+x += d round(y / 2^i), y -= d round(x / 2^i), both from the x and y before the
+iteration, with d = +1 for a clockwise turn and -1 otherwise, and
+round(v / 2^i) = floor((v + 2^(i-1)) / 2^i). The first iteration is always
+clockwise. From iteration 10 on \|y\| < 2^(i-1), so
 round(y / 2^i) is 0 and x keeps its value. The definition leaves x unchanged
 there, and the model checks the bound on every lane it computes. Before
 iteration i the y register has min(18, 21 - i) bits, one more than the
-largest \|y\| over all inputs needs. We checked both on all 1.6 x 10^9
-normalized inputs.
+largest \|y\| over all inputs needs. ``make lane-errors`` checks both on every
+estimate.
 
 The angle is z = Σ d_i A_i, where A_i = round(2^22 atan(2^-i) / 2π) is the
 table in the model. The phase is rebuilt from the octant. When swapped,
@@ -153,8 +154,9 @@ rounded to 16 bits by adding 2^5 and dropping six bits. The RTL sums the
 signed terms as one constant per octant plus the doubled terms whose sign is
 positive. That is the same sum modulo 2^22.
 
-The final x is 2 K \|v\| 2^s with K = 1.16444 (iterations 1 to 15). Its leading
-one is bit 17 or bit 16 (e = 17 or 16). The 6 bits below it select a segment j
+The final x is 2 K \|v\| 2^s, where K = 1.1644353 is the product of
+sqrt(1 + 2^-2i) for i = 1 to 15. Its leading one is bit 17 or bit 16 (e = 17
+or 16). The 6 bits below it select a segment j
 of a 64-entry table F(j) = round(4096 · 20 log10(1 + j/64)), and the next 10
 bits r interpolate:
 
@@ -415,16 +417,23 @@ this bound and the denominator range on every fit.
 Accuracy
 ~~~~~~~~
 
-Against atan2 and log10 of the same integer estimate, over random estimates
-of every amplitude and all those with \|re\| and \|im\| up to 300, the largest
-errors are
-1.09 · 2^-16 turn for φ and 2.8 · 2^-12 dB (0.0007 dB) for L. The model's
-self-test bounds them at 1.25 · 2^-16 turn and 3 · 2^-12 dB. A fit is then
-within the error these bounds can cause through the least-squares weights of
-its included positions, plus one output unit for the rounding. For a full band
-that is about 1.5 units of delay, 2.1 of tilt, 3.1 of phase and 1.3 of level.
-The measured errors of the full-band and narrow cases of the self-test are
-within 0.5 units. The estimates' own noise is far larger than any of this.
+We compare φ and L with atan2 and log10 of the same integer estimate over
+every estimate, all 2^32 pairs (re, im), in ``make lane-errors``. The largest
+errors are:
+
+- φ, 1.377 · 2^-16 turn, at (16387, 463);
+- L, -3.13 · 2^-12 dB at (31731, 2329) and +1.98 · 2^-12 dB at (8804, 2388).
+
+The model's self-test bounds them at 1.38 · 2^-16 turn and 3.13 · 2^-12 dB
+(0.0008 dB). A fit is then within the error these bounds can cause through the
+least-squares weights of its included positions, plus one output unit for the
+rounding. For a full band that is about 1.5 units of delay, 2.2 of tilt, 3.3
+of phase and 1.3 of level. The weights grow as fewer positions are included.
+With subcarriers 0 and 1 alone the delay is within 2 · 1.38 · 2^8 + 1 = 708
+units, and estimates of (2215, -18871) and (-17103, 1737) give 4,777,216
+against 4,776,550.3 from atan2. The measured errors of the full-band and
+narrow cases of the self-test are within 0.5 units. The estimates' own noise
+is far larger than any of this.
 
 The self-test covers a full band with a 1.8 µs delay and a 4 dB tilt, a narrow
 channel (subcarriers 800 to 1279), an interior gap of 128 positions at 70 ns,
@@ -472,6 +481,14 @@ failure. It checks the tables against their formulas, the lanes against
 atan2 and log10, and the fits against a floating-point least-squares fit of
 the same data and against the channel that made the data. It was seen to fail
 on a channel whose delay is too large for its gap.
+
+``make lane-errors`` builds ``model/lane_errors.c``, a C copy of the lane
+arithmetic, and runs it through ``model/lane_errors.py``. The C lanes must
+equal the model's on 7,750 estimates, and must differ from them when one log
+table entry is changed (``--corrupt``). The program then finds the largest
+lane errors over every estimate, checks the y and x register bounds on each,
+and fails when the self-test's bounds lie below the errors. It takes about six
+minutes on four threads and is not part of CI.
 
 Before the sums and the solver were pipelined as above, the RTL was compared
 bit for bit with the model in a stand-alone simulation of ``pma_fit``. That

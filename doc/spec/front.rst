@@ -72,13 +72,18 @@ the storage until the read register takes them, in step with the beat that
 leaves two cycles after its pop. Both read multiplexers are driven by one-hot
 selects that rotate with the pointers, so no decoder sits on their fan-out.
 
-An entry is released on its pop, before its data is read. The writer needs four
-``rx_clk`` edges after the release to reuse the entry (two synchronizer
-stages, ``ing_ready``, the ingress register), that is 4.9 ns, while the read
-follows 2.0 ns after the release (1.9 ns at 941 ps). An entry is loaded into
-the head at least three core cycles after it was written. The constraints must
-hold the paths from the storage to the head and read registers well under these
-margins, for example with a maximum delay of one core period.
+An entry is released on its pop, and its data is read two core cycles later.
+The writer needs four ``rx_clk`` edges after the release to reuse the entry
+(two synchronizer stages, ``ing_ready``, the ingress register) and writes it on
+the next, more than four periods (4.9 ns) after the release, while the read
+follows 2.0 ns after the release (1.9 ns at 941 ps). Two core periods must
+therefore be shorter than four receive periods, that is ``rx_clk`` below twice
+the ``core_clk`` frequency. Beyond that the read takes the data of a later
+beat, and a context entry can be written with a slot other than the one that
+was checked. An entry is loaded into the head at least three core cycles after
+it was written. The constraints must hold the paths from the storage to the
+head and read registers well under these margins, for example with a maximum
+delay of one core period.
 
 ``ing_ready`` is registered. With *used* the write pointer less the
 synchronized read pointer, it is high in the next cycle when the receive side
@@ -211,7 +216,11 @@ With both resets together ``ing_ready`` falls at once, both sides clear, and
 A core reset in the middle of a handshake leaves ``need`` high until the core
 side has seen a new request, so the receive side starts again. A core reset
 too short to be caught by the core reset synchronizer on ``rx_clk`` is still
-seen through ``need`` and ``up``, later.
+seen through ``need`` and ``up``, later. When a core reset falls as a receive
+reset handshake ends, the receive side can still act on the last ``up`` of the
+core side. ``ing_ready`` then rises on the first or second ``rx_clk`` edge
+after ``core_rst_n`` falls and falls again on the third (the fourth when the
+assertion falls in the aperture), and the beats taken meanwhile are discarded.
 
 Parser
 ~~~~~~

@@ -280,7 +280,7 @@ components, which gives :math:`y`. The probe power is
    * - first probe
      - :math:`y_{re}`
      - :math:`y_{im}`
-     - :math:`p`
+     - :math:`\min(p, 2^{24} - 1)`
    * - later probe
      - :math:`S_{re} + y_{re}`
      - :math:`S_{im} + y_{im}`
@@ -342,7 +342,7 @@ bits below the leading one of :math:`x`,
    \lambda(x) = 1024 e + f + T\left[\lfloor f/32 \rfloor\right], \qquad
    T[i] = \operatorname{round}\left(1024 \left(\log_2(1 + c_i) - c_i\right)\right), \quad c_i = \frac{2i + 1}{64} .
 
-:math:`T` has 32 entries (7 to 88). The other constants are
+:math:`T` has 32 entries (4 to 88). The other constants are
 :math:`12330 = \operatorname{round}(1024 \cdot 40 \log_{10} 2)` and
 :math:`C_N = \operatorname{round}(1024 \cdot 40 \log_{10}((N-1)/N))`, from
 -12330 at :math:`N = 2` to -1148 at :math:`N = 16`. The code is in quarter dB,
@@ -376,7 +376,7 @@ The step keeps :math:`|d| < 2^{15}`, so the hardware takes :math:`d` from 16
 bits of the product. The model checks the bound. The seed table is generated
 from the model's list, because 256 entries are too many to keep by hand.
 
-A zero mean (:math:`A = 0`) gives (32767, 0), and an excluded subcarrier gives
+Zero sums (:math:`A = 0`) give (32767, 0), and an excluded subcarrier gives
 ``16'h8000`` in both components.
 
 The saturation flag is set for an included subcarrier whose power sum is
@@ -432,10 +432,13 @@ so that
 We draw the following from it.
 
 * Headroom. The power sum saturates when the mean :math:`|y|^2` over the
-  probes reaches :math:`(2^{24} - 1) 2^s / N`, which lies between
-  :math:`2 G^2` and :math:`4 G^2`. Signals 3 to 6 dB above the reference gain
-  set ``res_sat``. At :math:`s = 11` even full-scale samples stay below the
-  limit (16 probes give 16,776,192). At :math:`s = 0`
+  probes reaches :math:`(2^{24} - 1) 2^s / N`, which lies between just under
+  :math:`2 G^2` (where :math:`N G^2 / 2^s = 2^{23}`) and :math:`4 G^2`. Signals
+  about 3 to 6 dB above the reference gain set ``res_sat``. For example, with
+  :math:`N = 2`, :math:`G = 4096` and :math:`s = 2`, two probes of
+  :math:`|y|^2 = 2 G^2` add 8,388,608 each and saturate. At :math:`s = 11` even
+  full-scale samples stay below the limit (16 probes give 16,776,192). At
+  :math:`s = 0`
   (:math:`G \le 2896/\sqrt{N}`) the power is exact.
 * Rounding floor. Each probe's power is off by at most half a unit of
   :math:`2^s`, so the noise estimate is off by at most
