@@ -308,7 +308,8 @@ module pma_rx_fifo
   // The two read multiplexers take one-hot selects, so no decoder sits on their wide fan-out.
   // An entry is released on its pop, and its data is read two core cycles later. The writer
   // needs four rx_clk edges after the release to reuse it (two synchronizer stages, ing_ready,
-  // the ingress register), so the read always comes first.
+  // the ingress register), so the read comes first while two core periods are shorter than four
+  // rx_clk periods.
   assign load = run && wr_copy_q != fetch_q && (!head_valid_q || pop);
 
   always_ff @(posedge core_clk) begin
