@@ -599,8 +599,12 @@ at the chip's bumps, modelled as source points on M9 under 16 um pads on a
 - M8 and M9 straps are 2 um wide, the widest that the rules allow, on a 10 um
   pitch for each rail.
 - A VSS and a VDD strap on M9 stand 1.5 um to either side of the slices' pin
-  line, and one bump column of each rail stands on them. With the bumps 25 um
-  to either side, the slices' whole current crossed the thin M8 straps.
+  line. The chip's bumps can fall at any phase over the block, so the top's
+  static drop is solved with one bump column of each rail on those straps and
+  with both bump grids moved 25 um in x, in y and in both. A pad feeds every
+  strap of its rail that lies under it. The largest drop of the four phases is
+  the sign-off figure. With the bumps 25 um to either side of the line, the
+  slices' whole current crosses the thin M8 straps.
 - The strips' M5 straps are phased so that a pair ends just short of the band
   along the slices' west edge. The tree's buffers for the slice clock pins
   stand in that band, and up to 7 um of rail to the last strap gave them the

@@ -89,3 +89,18 @@ its power 8.87827 mW against 8.87828 mW, so its detailed routing differs a
 little from the old machine's at the same thread count. Its cells and hold are
 unchanged. The full run took 48 minutes for the slice and 52 minutes for the
 fit engine at two cores each, beside the top's build.
+
+The build machine was replaced once more, and both partitions were built
+again the same way from the checkout of commit 05cb8b2, whose partition flow
+and RTL are unchanged. The route ECO gave the same two lines as above. Signed
+off with ``--record`` at commit 4ed7a06, side by side at two cores each beside
+the top's build:
+
+.. code-block:: text
+
+   SIGNOFF PASS pma_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS pma_fit: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The slice's recorded figures are unchanged again. The fit engine's setup slack
+reads +0.418 ps, its power 8.87829 mW, and its cells, hold and wire length
+(128,325 um) are those of the previous machine.

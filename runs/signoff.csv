@@ -6,8 +6,8 @@ pma_fit,excepted_endpoints,0
 pma_fit,exceptions,4
 pma_fit,hold_slack_ns,0.016776
 pma_fit,period_ns,0.98
-pma_fit,power_mw,8.87827
-pma_fit,setup_slack_ns,0.000566
+pma_fit,power_mw,8.87829
+pma_fit,setup_slack_ns,0.000418
 pma_fit,synth_cells,35824
 pma_fit,timed_endpoints,21082
 pma_fit,wire_length_um,128325

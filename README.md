@@ -51,10 +51,19 @@ with its figure.
   slice SIGNOFF PASS, setup +12.8 ps, hold +17.1 ps; the fit engine SIGNOFF
   PASS, setup +0.7 ps, hold +16.8 ps. Their views are written at an 80 ps
   input slew with that slew as each data input's limit (flow of commit
-  851ec9e, same databases). Both were built again from synthesis on the new
-  build machine and signed off there with `--record`: SIGNOFF PASS for both,
-  the slice with the same figures, the fit engine with the same cells and
-  hold and setup +0.6 ps (`runs/partitions_current_flow.rst`).
+  851ec9e, same databases). Both were built again from synthesis on each of
+  the two later build machines and signed off there with `--record`: SIGNOFF
+  PASS every time, the slice with the same figures, the fit engine with the
+  same cells and hold and setup +0.6 ps, then +0.4 ps (latest run at commit
+  4ed7a06, `runs/partitions_current_flow.rst`).
+- Top static IR at other bump phases: the chip's bump grid can fall at any
+  phase over the block, and every top figure so far was solved with one bump
+  column of each rail on the slices' supply pin line, where sign-off draws the
+  slices' current. The sign-off configuration now has generated bump sources
+  for that phase and for the grid moved 25 um in x, in y and in both
+  (`make pma_top-ir-phases`), but no phase other than the first has been
+  solved yet, since the check needs a routed top. The 1.19% and 1.42% of the
+  twelfth pass are therefore a best case, not the sign-off figure.
 
 Earlier top passes, each with its record in `runs/`:
 
@@ -92,8 +101,10 @@ The partitions' figures come from their builds with the flow of commit 7202b99
 at four threads, signed off with `--record` at commit fde45f7; their views
 were written again with the flow of commit 851ec9e, from the same databases,
 and both were built again on a new build machine from the checkout of commit
-4ea93db and signed off there at commit d9a9973, with the same figures but the
-fit engine's setup (+0.6 ps against +0.7 ps).
+4ea93db and signed off there at commit d9a9973, and once more on the next
+build machine from the checkout of commit 05cb8b2, signed off at commit
+4ed7a06. Every figure repeated but the fit engine's setup (+0.7, +0.6 and
++0.4 ps).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -103,7 +114,7 @@ fit engine's setup (+0.6 ps against +0.7 ps).
 | Line and branch coverage | 90% | top 99.5% and 98.9%, slice 98.3% and 96.8%, fit engine 98.5% and 96.7% | `signoff run` coverage, in CI | b3b33ee |
 | Mutants | sign-off's bars | pass at every level (90% killed); survivors written up in the verification notes | `signoff run` mutants | b3b33ee |
 | Slice sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +12.8 ps, hold +17.1 ps, 27 checks pass, the rest not applicable; the same on the new build machine | `signoff run signoff/pma_slice.toml --record`, `runs/partitions_current_flow.rst` | 7202b99 |
-| Fit engine sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +0.6 ps (+0.7 ps on the old build machine), hold +16.8 ps, 26 checks pass, the rest not applicable | `signoff run signoff/pma_fit.toml --record`, `runs/partitions_current_flow.rst` | 7202b99 |
+| Fit engine sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +0.4 ps (+0.7 and +0.6 ps on the two earlier build machines), hold +16.8 ps, 26 checks pass, the rest not applicable | `signoff run signoff/pma_fit.toml --record`, `runs/partitions_current_flow.rst` | 7202b99 |
 | Top sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL on slack (setup -4.0 ps at SS on 2 estimate bus paths into the fit engine) and ir (only its pending row, since removed); hold +9.8 ps; the other checks pass, DRC not read | `signoff run signoff/pma_top.toml --record` (every check but DRC), `runs/top_twelfth_pass.rst` | 3ec00b7 |
 | Top clock tree | balanced, hold met | hold +7.2 ps at FF after the tree, +5.9 ps after the global route, -0.8 ps after routing, +9.4 ps after the ECO (flow); port registers of `core_clk` within 18.5 ps of the mean after the tree; sign-off's clock and port register checks pass | `runs/top_twelfth_pass.rst` | 3ec00b7 |
 | Setup at 941 ps (B0), routed | reported | slice -26.2 ps, fit engine -25.4 ps (flow, extracted); top -68.0 ps (TNS -1,135 ps) on the flow's constraints, which carry 25 ps more setup uncertainty at the partitions' clock pins | slice and fit engine of `runs/partitions_current_flow.rst`, top of `runs/top_twelfth_pass.rst` | 7202b99, 7202b99, 3ec00b7 |
@@ -112,7 +123,7 @@ fit engine's setup (+0.6 ps against +0.7 ps).
 | Fit engine utilization over the rows, placed | 58% | 58.3% | own utilization check | 7202b99 |
 | Channels between partitions | at most 12 um | 11.83 to 11.96 um | own channel check on the routed top | 3ec00b7 |
 | Reserved M7 tracks | no top shape | none on the reserved tracks | own check on the routed top | 3ec00b7 |
-| Static IR drop | 1% per partition, 2% top | slice and fit engine pass (`signoff run` ir); top 1.19% on VDD and 1.42% on VSS (twelfth pass, sign-off, bump sources of the plan) | `signoff run` ir | 7202b99, 7202b99, 3ec00b7 |
+| Static IR drop | 1% per partition, 2% top at the worst bump phase | slice and fit engine pass (`signoff run` ir); top 1.19% on VDD and 1.42% on VSS with the bumps on the slices' pin line only (twelfth pass); the three other phases not solved | `signoff run` ir | 7202b99, 7202b99, 3ec00b7 |
 | SLVT share | at most 32% (20% planned) | slice 4.6%, fit engine 2.4%, top 0% | own check | 7202b99, 7202b99, 3ec00b7 |
 | Scan chains | every chain flushes | 33 top chains, 29,636 flops, at the routed netlists | `make pma_top-scan-shift SCAN_SOURCE=6_final` | 2329855 |
 | DRC, LVS | clean | slice and fit engine clean; top: LVS clean (twelfth pass), DRC of the eleventh pass no judged marker on the 333 of 1,664 windows that the deck draws (120,109 markers in 20 unjudged stock rules) | `signoff run` drc, lvs (DRC run apart) | 7202b99, 7202b99, 3ec00b7 (LVS) and 2329855 (DRC) |
@@ -184,10 +195,18 @@ Other targets:
   (`flow/common/route_eco.tcl`; its log lines `ECO before`, `ECO first` and,
   where hold, slew or capacitance still misses after one round, `ECO second`).
 - `make signoff`: every level to GDS, `signoff run` on each level into
-  `build/signoff/<level>`, then `make signoff-checks`, the project's own checks
+  `build/signoff/<level>`, then `make pma_top-ir-phases`, then `make
+  signoff-checks`, the project's own checks
   (timing across the levels, clock tree, utilization, channels, SLVT share,
   reserved M7 tracks); `make test-signoff-checks` shows each of them failing on
   a bad input. It takes hours and runs outside CI.
+- `make pma_top-ir-phases`: the top's power and static IR checks of `signoff
+  run` at each phase of the chip's bump grid other than the configuration's
+  default (`bumps` in `signoff/pma_top.toml`), each into
+  `build/signoff/pma_top_ir_<phase>`. The bump sources of each phase are
+  written by `scripts/bump_sources.py`.
+- `make lane-errors`: the fit engine's phase and level errors over every
+  16-bit estimate (about 6 minutes on four threads).
 - `make <level>-check-floorplan`: the floorplan and scan targets on the placed level.
 - `make <level>-scan-shift`: flushes every chain of a level at gate level.
 - `make docs`: builds the documents into `build/doc`.
