@@ -130,3 +130,5 @@ slice built again on a new build machine sign-off (--record),4ea93db,pma_slice,s
 fit engine built again on a new build machine sign-off (--record),4ea93db,pma_fit,signoff,980,0.6,0,16.8,0,0 (drc pass),43661,5856,Partitions: built again on the current flow
 top thirteenth full pass (global route; detailed routing stopped by the end of the session),fa33159,pma_top,5_1_grt,980,0.0,0,4.5,0,not routed,35639,7042,Top: thirteenth full pass
 same run at 941 ps,fa33159,pma_top,5_1_grt,941,-18.6,-113.9,4.5,0,not routed,35639,7042,Top: thirteenth full pass
+top fourteenth full pass (global route; detailed routing stopped by the end of the session),4ed7a06,pma_top,5_1_grt,980,0.0,0,7.6,0,not routed,36019,7198,Top: fourteenth full pass
+same run at 941 ps,4ed7a06,pma_top,5_1_grt,941,-14.6,-160.8,7.6,0,not routed,36019,7198,Top: fourteenth full pass

@@ -36,14 +36,15 @@ with its figure.
   passes hold in both modes. The build machine was replaced before this
   pass's DRC and scan flush were read, and its layout picture was lost, so
   the picture above is the eleventh pass's.
-- Top, thirteenth full pass (`runs/top_thirteenth_pass.rst`; flow of commit
-  fa33159, twelve threads) loads SLVT for the top's repairs after synthesis,
-  as the partitions do, since the route ECO repairs setup by sizing and Vt
-  swaps. It was built from an empty build folder on a new build machine to
-  the global route: setup met on the flow's constraints (the worst estimate
-  bus path +29.0 ps), hold +4.5 ps, no overflow, 128 SLVT cells (0.36%) at the
-  tree, and -18.6 ps at 941 ps. Its detailed routing was stopped by the end
-  of the session, so it has no final database or sign-off yet.
+- Top, thirteenth and fourteenth full passes (`runs/top_thirteenth_pass.rst`,
+  `runs/top_fourteenth_pass.rst`; flow of commit fa33159, twelve threads)
+  load SLVT for the top's repairs after synthesis, as the partitions do, since
+  the route ECO repairs setup by sizing and Vt swaps. Each was built from an
+  empty build folder on a new build machine to the global route, and each
+  one's detailed routing was stopped by the end of a session, so neither has a
+  final database or sign-off. The fourteenth (commit 4ed7a06) reached setup
+  met on the flow's constraints (worst estimate bus path +34.7 ps), hold
+  +7.6 ps, no overflow and -14.6 ps at 941 ps.
 - Partitions (`runs/partition_slvt.rst`, `runs/slice_input_paths.rst`,
   `runs/partitions_current_flow.rst`): SLVT serves every repair after
   synthesis, both route stages end with the ECO, and the slice's input port
