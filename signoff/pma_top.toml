@@ -5,7 +5,7 @@ design = "designs/pma_top.json"
 patience = 3
 
 [vars]
-bumps = "x0y0"
+bumps = "x25y25"
 slice_views = "build/pma_slice/results"
 fit_views = "build/pma_fit/results"
 
@@ -18,7 +18,8 @@ gds = "build/pma_top/results/6_final.gds"
 # Bump sources are generated for four phases of the chip's bump grid over the die
 # (scripts/bump_sources.py): one column of each rail over the middle of the slices' supply pins,
 # where sign-off draws the slices' current, and that grid moved 25 um in x, in y and in both. The
-# variable bumps chooses one, and make pma_top-ir-phases solves the other three.
+# variable bumps chooses one, and make pma_top-ir-phases solves the other three. The default is
+# the phase with the largest drop, 25 um off in both.
 [power]
 workload = "test=workload"
 
