@@ -596,8 +596,11 @@ straps, because the rows in the channels are fed only by them. The top is fed
 at the chip's bumps, modelled as source points on M9 under 16 um pads on a
 50 um grid for each rail, the VSS grid 25 um north of the VDD grid.
 
-- M8 and M9 straps are 2 um wide, the widest that the rules allow, on a 10 um
-  pitch for each rail.
+- M8 and M9 straps are 2 um wide, the widest that the rules allow. M8 has a
+  10 um pitch for each rail and M9 a 6 um pitch. M8 and the M6 straps both
+  run east to west, and a stack is left out where its M8 pad would stand near
+  the other net's M8, so denser M8 would cost stacks. Denser M9 adds stacks on
+  every M6 strap and puts two or three straps of each rail under every pad.
 - A VSS and a VDD strap on M9 stand 1.5 um to either side of the slices' pin
   line. The chip's bumps can fall at any phase over the block, so the top's
   static drop is solved with one bump column of each rail on those straps and

@@ -7,14 +7,14 @@ bump grids from the phase that puts one column of each rail on that line.
 
 Each rail has 16 um pads on its own 50 um grid, the VSS grid 25 um north of the VDD grid.
 flow/pma_top/pdn.tcl puts a VSS and a VDD strap on M9 1.5 um to either side of MIDDLE, 2 um wide
-on a 10 um pitch for each rail. A pad touches every strap of its rail that lies under it, at three
+on a 6 um pitch for each rail. A pad touches every strap of its rail that lies under it, at three
 points 6 um apart along the strap. Pads that overhang the die's edges touch the straps with the
 points that fall inside.
 """
 import sys
 
 RAIL_OFFSET = 1.5
-STRAP_PITCH = 10.0
+STRAP_PITCH = 6.0
 STRAP_HALF = 1.0
 CORE_MARGIN = 1.08
 BUMP_PITCH = 50.0

@@ -36,7 +36,7 @@ set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set slice_box [[$block findInst u_slice0] getBBox]
 set slice_middle [expr {([$slice_box xMin] + [$slice_box xMax]) / 2.0 / $dbu}]
 set slice_west [expr {[$slice_box xMin] / double($dbu)}]
-set m9_offset [expr {fmod($slice_middle - 1.5 - $core_x, 10.0)}]
+set m9_offset [expr {fmod($slice_middle - 1.5 - $core_x, 6.0)}]
 set m5_offset [expr {fmod($slice_west - 2.0 - 0.1 - 0.252 - $core_x, 5.4)}]
 utl::info FLW 993 [format "slice pins' middle at %.3f um, M9 offset %.3f um, M5 offset %.3f um" \
   $slice_middle $m9_offset $m5_offset]
@@ -57,7 +57,9 @@ utl::info FLW 995 [format "channel M5 pairs centred from %.3f um and %.3f um" \
 # The strips and channels have the partitions' grid: rails on M1 and M2, M5 and M6 straps.
 # M8 and M9 carry power over the whole die and hold the supply pins; pdn_stacks.tcl joins them
 # to every M6 strap, the partitions' supply pins included, off the reserved M7 tracks. M8 and M9
-# are 2 um wide, the widest that the rules allow, on a 10 um pitch for each rail.
+# are 2 um wide, the widest that the rules allow, M8 on a 10 um pitch for each rail and M9 on
+# 6 um. Dense M9 gives every M6 pin more stacks and puts two or three straps under each bump;
+# denser M8 would leave out the stacks under it.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -68,7 +70,7 @@ foreach offset $channel_offsets {
 }
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 10.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 10.0 -offset $m9_offset
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
