@@ -132,3 +132,10 @@ top thirteenth full pass (global route; detailed routing stopped by the end of t
 same run at 941 ps,fa33159,pma_top,5_1_grt,941,-18.6,-113.9,4.5,0,not routed,35639,7042,Top: thirteenth full pass
 top fourteenth full pass (global route; detailed routing stopped by the end of the session),4ed7a06,pma_top,5_1_grt,980,0.0,0,7.6,0,not routed,36019,7198,Top: fourteenth full pass
 same run at 941 ps,4ed7a06,pma_top,5_1_grt,941,-14.6,-160.8,7.6,0,not routed,36019,7198,Top: fourteenth full pass
+slice built again on another new build machine sign-off (--record),d6cb1f3,pma_slice,signoff,980,12.8,0,17.1,0,0 (drc pass),38490,4836,Top: fifteenth full pass
+fit engine built again on another new build machine sign-off (--record),d6cb1f3,pma_fit,signoff,980,0.6,0,16.8,0,0 (drc pass),43661,5856,Top: fifteenth full pass
+top fifteenth full pass (global route),4ed7a06,pma_top,5_1_grt,980,0.0,0,4.5,0,not routed,35639,7042,Top: fifteenth full pass
+same run at 941 ps,4ed7a06,pma_top,5_1_grt,941,-18.6,-113.9,4.5,0,not routed,35639,7042,Top: fifteenth full pass
+top fifteenth full pass (final after ECO),4ed7a06,pma_top,6_final,980,12.0,0,3.1,0,0 router,35711,7048,Top: fifteenth full pass
+same run at 941 ps,4ed7a06,pma_top,6_final,941,-27.0,-148.7,3.1,0,as above,35711,7048,Top: fifteenth full pass
+top fifteenth full pass sign-off (--record),4ed7a06,pma_top,signoff,980,17.1,0,10.1,0,0 (judged on 333 of 1664 windows),35711,7048,Top: fifteenth full pass

@@ -6,8 +6,8 @@ pma_fit,excepted_endpoints,0
 pma_fit,exceptions,4
 pma_fit,hold_slack_ns,0.016776
 pma_fit,period_ns,0.98
-pma_fit,power_mw,8.87829
-pma_fit,setup_slack_ns,0.000418
+pma_fit,power_mw,8.87827
+pma_fit,setup_slack_ns,0.000566
 pma_fit,synth_cells,35824
 pma_fit,timed_endpoints,21082
 pma_fit,wire_length_um,128325
@@ -24,16 +24,16 @@ pma_slice,synth_cells,29869
 pma_slice,timed_endpoints,15722
 pma_slice,wire_length_um,180171
 pma_top,bench_symbol_cycles,513
-pma_top,cell_area_um2,7077.6
+pma_top,cell_area_um2,7047.9
 pma_top,core_area_um2,158508
 pma_top,die_area_um2,160146
 pma_top,excepted_endpoints,800
 pma_top,exceptions,30
-pma_top,hold_slack_ns,0.009822
+pma_top,hold_slack_ns,0.010062
 pma_top,max_delays_ns,32.94
 pma_top,period_ns,0.98
-pma_top,power_mw,215.086
-pma_top,setup_slack_ns,-0.003976
+pma_top,power_mw,214.37
+pma_top,setup_slack_ns,0.017093
 pma_top,synth_cells,26722
 pma_top,timed_endpoints,44348
-pma_top,wire_length_um,462596
+pma_top,wire_length_um,468084

@@ -12,8 +12,8 @@ Revision B0 is to be made by timing ECO rounds on the A0 databases at 941 ps.
 
 ![Routed top](runs/pma_top_final.png)
 
-The picture is the routed `pma_top` of its eleventh full pass (built with the
-flow of commit 2329855, die 252.9 x 633.2 um): the west strip with the context
+The picture is the routed `pma_top` of its fifteenth full pass (built with the
+flow of commit 4ed7a06, die 252.9 x 633.2 um): the west strip with the context
 and mask macros, the column of four slices, and the fit engine at the north of
 the east strip, drawn from their abstracts, with the top's power grid and its
 M3 wiring in the strips and channels.
@@ -21,50 +21,43 @@ M3 wiring in the strips and channels.
 ## Status
 
 Every level has been taken to GDS and run through sign-off in full. The slice
-and the fit engine, built with the flow of commit 7202b99, are signed off with
-SIGNOFF PASS. The top is not, and every open item stands in `signoff/pending`
-with its figure.
+and the fit engine are signed off with SIGNOFF PASS. The top is not: its
+static drop on VSS misses the top's 2% share at the worst phase of the chip's
+bump grid, and that miss stands in `signoff/pending` with its figure.
 
-- Top, twelfth full pass (`runs/top_twelfth_pass.rst`; flow of commit
-  3ec00b7, twelve threads, main build folder) is the latest signed-off top.
-  Its wires are split to 100 um after placement, its repairs keep every buffer,
-  and the grid has one more M5 pair on each side of the channel east of the
-  slice column. Sign-off with `--record`: setup -4.0 ps at SS on 2 estimate
-  bus paths from `u_slice3` to the fit engine, hold +9.8 ps, IR 1.19% on VDD
-  and 1.42% on VSS (passes), and electrical, LVS, the clocks and the levels
-  pass. Timing across the levels reads -6.7 ps of setup on 2 endpoints and
-  passes hold in both modes. The build machine was replaced before this
-  pass's DRC and scan flush were read, and its layout picture was lost, so
-  the picture above is the eleventh pass's.
-- Top, thirteenth and fourteenth full passes (`runs/top_thirteenth_pass.rst`,
-  `runs/top_fourteenth_pass.rst`; flow of commit fa33159, twelve threads)
-  load SLVT for the top's repairs after synthesis, as the partitions do, since
-  the route ECO repairs setup by sizing and Vt swaps. Each was built from an
-  empty build folder on a new build machine to the global route, and each
-  one's detailed routing was stopped by the end of a session, so neither has a
-  final database or sign-off. The fourteenth (commit 4ed7a06) reached setup
-  met on the flow's constraints (worst estimate bus path +34.7 ps), hold
-  +7.6 ps, no overflow and -14.6 ps at 941 ps.
+- Top, fifteenth full pass (`runs/top_fifteenth_pass.rst`; flow of commit
+  4ed7a06, twelve threads, built from an empty build folder on a new build
+  machine) is the latest top run through sign-off. It loads SLVT for the repairs after
+  synthesis, as the partitions do. A whole sign-off run with `--record`
+  (sign-off configuration of commit 1ab53af) gave SIGNOFF OPEN: 28 checks
+  pass and `ir` is open on its pending row. Setup +17.1 ps at SS, hold
+  +10.1 ps at FF, port registers of `core_clk` within 20.7 ps of the mean;
+  electrical, DRC, LVS, the clocks and the levels pass. Timing across the
+  levels passes in both modes (setup +13.6 ps, hold +10.1 ps).
+- Top static drop at the four bump phases (the bumps on the slices' pin line,
+  and both bump grids 25 um off in x, in y and in both): 1.42%, 1.47%, 2.05%
+  and 2.11% on VSS, and 1.19%, 1.15%, 1.80% and 1.81% on VDD. The worst,
+  2.11% (14.8 mV) on VSS with the grid 25 um off in both, is the sign-off
+  figure and a miss against 2%. The slices draw their current along one line
+  down the slice column, and with the bump columns off that line it crosses
+  about 20 um of M8.
+- Grid for the next pass: M9 straps on a 6 um pitch in place of 10 um (commit
+  a668e14; see "Grid trials" in `runs/top_fifteenth_pass.rst`). Rebuilt on
+  the fifteenth pass's layout, that grid solved 1.78% on VSS and 1.54% on VDD
+  at the worst phase. No pass has been built with it. The figures above are of
+  the 10 um grid, whose sign-off runs from commit 1ab53af, and the bump
+  sources from commit a668e14 on follow the new straps.
 - Partitions (`runs/partition_slvt.rst`, `runs/slice_input_paths.rst`,
   `runs/partitions_current_flow.rst`): SLVT serves every repair after
   synthesis, both route stages end with the ECO, and the slice's input port
-  registers are placed next to their ports. Signed off with `--record`: the
-  slice SIGNOFF PASS, setup +12.8 ps, hold +17.1 ps; the fit engine SIGNOFF
-  PASS, setup +0.7 ps, hold +16.8 ps. Their views are written at an 80 ps
-  input slew with that slew as each data input's limit (flow of commit
-  851ec9e, same databases). Both were built again from synthesis on each of
-  the two later build machines and signed off there with `--record`: SIGNOFF
-  PASS every time, the slice with the same figures, the fit engine with the
-  same cells and hold and setup +0.6 ps, then +0.4 ps (latest run at commit
-  4ed7a06, `runs/partitions_current_flow.rst`).
-- Top static IR at other bump phases: the chip's bump grid can fall at any
-  phase over the block, and every top figure so far was solved with one bump
-  column of each rail on the slices' supply pin line, where sign-off draws the
-  slices' current. The sign-off configuration now has generated bump sources
-  for that phase and for the grid moved 25 um in x, in y and in both
-  (`make pma_top-ir-phases`), but no phase other than the first has been
-  solved yet, since the check needs a routed top. The 1.19% and 1.42% of the
-  twelfth pass are therefore a best case, not the sign-off figure.
+  registers are placed next to their ports. Their views are written at an
+  80 ps input slew with that slew as each data input's limit. Signed off with
+  `--record`: the slice SIGNOFF PASS, setup +12.8 ps, hold +17.1 ps; the fit
+  engine SIGNOFF PASS, setup +0.6 ps, hold +16.8 ps. Both have been built again
+  from synthesis on each new build machine and signed off there with
+  `--record`: SIGNOFF PASS every time, the slice with the same figures and the
+  fit engine with the same cells and hold and setup between +0.4 and +0.7 ps
+  (latest run from the checkout of commit d6cb1f3, for the fifteenth top pass).
 
 Earlier top passes, each with its record in `runs/`:
 
@@ -77,6 +70,8 @@ Earlier top passes, each with its record in `runs/`:
 | ninth | c5482b6 | setup -0.8 ps, port register skew 56.2 ps, clock slew 157.3 ps, 4 DRC markers |
 | tenth | 71ee017 | setup +29.0 ps, hold +2.8 ps, DRC clean; one data slew 322.1 ps against 320 ps |
 | eleventh | 2329855 | setup -21.6 ps on 3 estimate bus paths (a 193 um segment at 325 ps), VSS drop 2.002% |
+| twelfth | 3ec00b7 | setup -4.0 ps on 2 estimate bus paths, IR 1.42% with the bumps on the pin line only |
+| thirteenth, fourteenth | fa33159, 4ed7a06 | SLVT in the top's repairs; each stopped before sign-off by the end of a session |
 
 Timing across the levels is measured by the project's own flat check on the
 final netlists and SPEF of all levels. The partitions' views leave out the
@@ -94,18 +89,16 @@ it (specification, section "Outlines at RTL freeze"):
 | `pma_fit` | 69.444 x 133.920 | 67.284 x 131.760 | 9,300 |
 | `pma_top` | 252.936 x 633.150 | 250.776 x 632.070 | 160,146 |
 
-The top's figures come from its twelfth full pass, built with the flow of
-commit 3ec00b7 at twelve threads in the main build folder on the partitions'
-current views, and signed off there with `--record`; its DRC and scan flush
-were not read, so those rows keep the eleventh pass's (flow of commit 2329855).
-The partitions' figures come from their builds with the flow of commit 7202b99
-at four threads, signed off with `--record` at commit fde45f7; their views
-were written again with the flow of commit 851ec9e, from the same databases,
-and both were built again on a new build machine from the checkout of commit
-4ea93db and signed off there at commit d9a9973, and once more on the next
-build machine from the checkout of commit 05cb8b2, signed off at commit
-4ed7a06. Every figure repeated but the fit engine's setup (+0.7, +0.6 and
-+0.4 ps).
+The top's figures come from its fifteenth full pass, built with the flow of
+commit 4ed7a06 at twelve threads from an empty build folder, on partitions
+built on the same machine from the checkout of commit d6cb1f3, and run through
+sign-off with `--record` with the configuration of commit 1ab53af. The partitions' figures come from their builds with the flow of commit
+7202b99 at four threads, signed off with `--record` at commit fde45f7; their
+views were written again with the flow of commit 851ec9e, from the same
+databases, and both have since been built again from synthesis on three new
+build machines (checkouts of commits 4ea93db, 05cb8b2 and d6cb1f3) and signed
+off there. Every figure repeated but the fit engine's setup (+0.7, +0.6, +0.4
+and +0.6 ps).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -114,20 +107,20 @@ build machine from the checkout of commit 05cb8b2, signed off at commit
 | Testbench runs | all pass | 10 of 10 | `signoff run --only bench` | b3b33ee |
 | Line and branch coverage | 90% | top 99.5% and 98.9%, slice 98.3% and 96.8%, fit engine 98.5% and 96.7% | `signoff run` coverage, in CI | b3b33ee |
 | Mutants | sign-off's bars | pass at every level (90% killed); survivors written up in the verification notes | `signoff run` mutants | b3b33ee |
-| Slice sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +12.8 ps, hold +17.1 ps, 27 checks pass, the rest not applicable; the same on the new build machine | `signoff run signoff/pma_slice.toml --record`, `runs/partitions_current_flow.rst` | 7202b99 |
-| Fit engine sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +0.4 ps (+0.7 and +0.6 ps on the two earlier build machines), hold +16.8 ps, 26 checks pass, the rest not applicable | `signoff run signoff/pma_fit.toml --record`, `runs/partitions_current_flow.rst` | 7202b99 |
-| Top sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL on slack (setup -4.0 ps at SS on 2 estimate bus paths into the fit engine) and ir (only its pending row, since removed); hold +9.8 ps; the other checks pass, DRC not read | `signoff run signoff/pma_top.toml --record` (every check but DRC), `runs/top_twelfth_pass.rst` | 3ec00b7 |
-| Top clock tree | balanced, hold met | hold +7.2 ps at FF after the tree, +5.9 ps after the global route, -0.8 ps after routing, +9.4 ps after the ECO (flow); port registers of `core_clk` within 18.5 ps of the mean after the tree; sign-off's clock and port register checks pass | `runs/top_twelfth_pass.rst` | 3ec00b7 |
-| Setup at 941 ps (B0), routed | reported | slice -26.2 ps, fit engine -25.4 ps (flow, extracted); top -68.0 ps (TNS -1,135 ps) on the flow's constraints, which carry 25 ps more setup uncertainty at the partitions' clock pins | slice and fit engine of `runs/partitions_current_flow.rst`, top of `runs/top_twelfth_pass.rst` | 7202b99, 7202b99, 3ec00b7 |
-| Timing across the levels | met in both modes | setup -6.7 ps at SS (2 endpoints); hold +9.8 ps at FF in func and +10.4 ps in shift; listed as pending | `make check-flat-timing-pma_top` on the twelfth pass and the partitions it was built on | 3ec00b7 |
+| Slice sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +12.8 ps, hold +17.1 ps, 27 checks pass, the rest not applicable; the same on each new build machine | `signoff run signoff/pma_slice.toml --record`, `runs/partitions_current_flow.rst` | 7202b99 |
+| Fit engine sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +0.6 ps (+0.7, +0.6 and +0.4 ps on the earlier build machines), hold +16.8 ps, 26 checks pass, the rest not applicable | `signoff run signoff/pma_fit.toml --record`, `runs/partitions_current_flow.rst` | 7202b99 |
+| Top sign-off, routed | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, ir open on its pending row (2.11% on VSS at the worst bump phase); setup +17.1 ps at SS, hold +10.1 ps at FF | `signoff run signoff/pma_top.toml --record`, `runs/top_fifteenth_pass.rst` | 4ed7a06 (flow), 1ab53af (sign-off) |
+| Top clock tree | balanced, hold met | hold +2.8 ps at FF after the tree, +4.5 ps after the global route, +2.3 ps after routing, +3.1 ps after the ECO (flow); port registers of `core_clk` within 11.7 ps of the mean after the tree and 20.7 ps in sign-off; sign-off's clock and port register checks pass | `runs/top_fifteenth_pass.rst` | 4ed7a06 |
+| Setup at 941 ps (B0), routed | reported | slice -26.2 ps, fit engine -25.4 ps (flow, extracted); top -27.0 ps (TNS -148.7 ps) on the flow's constraints, which carry 25 ps more setup uncertainty at the partitions' clock pins | slice and fit engine of `runs/partitions_current_flow.rst`, top of `runs/top_fifteenth_pass.rst` | 7202b99, 7202b99, 4ed7a06 |
+| Timing across the levels | met in both modes | setup +13.6 ps at SS; hold +10.1 ps at FF in func and in shift | `make check-flat-timing-pma_top` on the fifteenth pass and the partitions it was built on | 4ed7a06 |
 | Slice utilization over the rows, placed | 52% | 51.2% | own utilization check | 7202b99 |
 | Fit engine utilization over the rows, placed | 58% | 58.3% | own utilization check | 7202b99 |
-| Channels between partitions | at most 12 um | 11.83 to 11.96 um | own channel check on the routed top | 3ec00b7 |
-| Reserved M7 tracks | no top shape | none on the reserved tracks | own check on the routed top | 3ec00b7 |
-| Static IR drop | 1% per partition, 2% top at the worst bump phase | slice and fit engine pass (`signoff run` ir); top 1.19% on VDD and 1.42% on VSS with the bumps on the slices' pin line only (twelfth pass); the three other phases not solved | `signoff run` ir | 7202b99, 7202b99, 3ec00b7 |
-| SLVT share | at most 32% (20% planned) | slice 4.6%, fit engine 2.4%, top 0% | own check | 7202b99, 7202b99, 3ec00b7 |
-| Scan chains | every chain flushes | 33 top chains, 29,636 flops, at the routed netlists | `make pma_top-scan-shift SCAN_SOURCE=6_final` | 2329855 |
-| DRC, LVS | clean | slice and fit engine clean; top: LVS clean (twelfth pass), DRC of the eleventh pass no judged marker on the 333 of 1,664 windows that the deck draws (120,109 markers in 20 unjudged stock rules) | `signoff run` drc, lvs (DRC run apart) | 7202b99, 7202b99, 3ec00b7 (LVS) and 2329855 (DRC) |
+| Channels between partitions | at most 12 um | 11.83 to 11.96 um | own channel check on the routed top | 4ed7a06 |
+| Reserved M7 tracks | no top shape | none on the reserved tracks | own check on the routed top | 4ed7a06 |
+| Static IR drop | 1% per partition, 2% top at the worst bump phase | slice and fit engine pass (`signoff run` ir); top misses: 2.11% on VSS and 1.81% on VDD with both bump grids 25 um off the slices' pin line (worst of four phases; 1.42% on VSS with the bumps on the line); listed as pending | `signoff run` ir, `make pma_top-ir-phases` | 7202b99, 7202b99, 4ed7a06 |
+| SLVT share | at most 32% (20% planned) | slice 4.6%, fit engine 2.4%, top 0.5% | own check | 7202b99, 7202b99, 4ed7a06 |
+| Scan chains | every chain flushes | 33 top chains, 29,636 flops, at the routed netlists | `make pma_top-scan-shift SCAN_SOURCE=6_final` | 4ed7a06 |
+| DRC, LVS | clean | slice and fit engine clean; top: LVS clean, DRC no judged marker on the 333 of 1,664 windows that the deck draws (126,200 markers in 20 unjudged stock rules) | `signoff run` drc, lvs | 7202b99, 7202b99, 4ed7a06 |
 
 Timing rests on the SRAM macros' typical-only model with a 10% derate, so it
 is an estimate. The slice's RTL is that of the first full pass; only the
