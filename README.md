@@ -44,7 +44,9 @@ bump grid, and that miss stands in `signoff/pending` with its figure.
 - Grid for the next pass: M9 straps on a 6 um pitch in place of 10 um (commit
   a668e14; see "Grid trials" in `runs/top_fifteenth_pass.rst`). Rebuilt on
   the fifteenth pass's layout, that grid solved 1.78% on VSS and 1.54% on VDD
-  at the worst phase. No pass has been built with it. The figures above are of
+  at the worst phase. A pass with it has reached the global route (no
+  overflow, setup met on the flow's constraints, hold +9.3 ps) and has not yet
+  been routed in detail or signed off. The figures above are of
   the 10 um grid, whose sign-off runs from commit 1ab53af, and the bump
   sources from commit a668e14 on follow the new straps.
 - Partitions (`runs/partition_slvt.rst`, `runs/slice_input_paths.rst`,
