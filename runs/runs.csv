@@ -139,5 +139,8 @@ same run at 941 ps,4ed7a06,pma_top,5_1_grt,941,-18.6,-113.9,4.5,0,not routed,356
 top fifteenth full pass (final after ECO),4ed7a06,pma_top,6_final,980,12.0,0,3.1,0,0 router,35711,7048,Top: fifteenth full pass
 same run at 941 ps,4ed7a06,pma_top,6_final,941,-27.0,-148.7,3.1,0,as above,35711,7048,Top: fifteenth full pass
 top fifteenth full pass sign-off (--record),4ed7a06,pma_top,signoff,980,17.1,0,10.1,0,0 (judged on 333 of 1664 windows),35711,7048,Top: fifteenth full pass
-top sixteenth full pass with M9 on 6 um (global route; stopped for the end of the session),a668e14,pma_top,5_1_grt,980,0.0,0,9.3,0,not routed,35596,7021,Top: fifteenth full pass
-same run at 941 ps,a668e14,pma_top,5_1_grt,941,-20.3,-37.4,9.3,0,not routed,35596,7021,Top: fifteenth full pass
+top sixteenth full pass with M9 on 6 um (global route; stopped for the end of the session),a668e14,pma_top,5_1_grt,980,0.0,0,9.3,0,not routed,35596,7021,Top: sixteenth full pass
+same run at 941 ps,a668e14,pma_top,5_1_grt,941,-20.3,-37.4,9.3,0,not routed,35596,7021,Top: sixteenth full pass
+top sixteenth full pass (final after ECO),a668e14,pma_top,6_final,980,12.3,0,8.6,0,0 router,35679,7030,Top: sixteenth full pass
+same run at 941 ps,a668e14,pma_top,6_final,941,-26.7,-217.8,8.6,0,as above,35679,7030,Top: sixteenth full pass
+top sixteenth full pass sign-off (--record),a668e14,pma_top,signoff,980,24.6,0,9.8,0,0 (judged on 333 of 1664 windows),35679,7030,Top: sixteenth full pass

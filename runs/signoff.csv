@@ -24,16 +24,16 @@ pma_slice,synth_cells,29869
 pma_slice,timed_endpoints,15722
 pma_slice,wire_length_um,180171
 pma_top,bench_symbol_cycles,513
-pma_top,cell_area_um2,7047.9
+pma_top,cell_area_um2,7029.72
 pma_top,core_area_um2,158508
 pma_top,die_area_um2,160146
 pma_top,excepted_endpoints,800
 pma_top,exceptions,30
-pma_top,hold_slack_ns,0.010062
+pma_top,hold_slack_ns,0.00977
 pma_top,max_delays_ns,32.94
 pma_top,period_ns,0.98
-pma_top,power_mw,214.37
-pma_top,setup_slack_ns,0.017093
+pma_top,power_mw,213.684
+pma_top,setup_slack_ns,0.0246
 pma_top,synth_cells,26722
 pma_top,timed_endpoints,44348
-pma_top,wire_length_um,468084
+pma_top,wire_length_um,463694

@@ -188,21 +188,11 @@ a668e14, with the bump sources written again for the new straps).
 The scan flush passes on the routed netlists (``make pma_top-scan-shift
 SCAN_SOURCE=6_final``: 33 chains, 29,636 flops).
 
-The sixteenth pass, with that grid, was started from the floorplan on the same
-machine (commit a668e14) and stopped after the global route, for the end of
-the session. Its grid has the trial's 63,178 stacks, and its global route has
-no overflow, with 7.67% of the capacity used against 7.74% before:
-
-.. code-block:: text
-
-   [INFO FLW-0991] 63178 via stacks from M9 to M6, 3047 crossings left out at an M8 strap
-   TIMING a0 5_1_grt wns 0.0 tns 0.0 hold 9.3 parasitics global_routing
-   TIMING b0 5_1_grt wns -20.3 tns -37.4 hold 9.3 parasitics global_routing
+The pass with that grid is recorded in "Top: sixteenth full pass".
 
 Not run
 -------
 
-No pass with M9 on a 6 um pitch has been routed in detail, so its drop, its
-DRC and its effect on the signal routes that cross the new stacks are still
-to be seen.
+The grid trials ignored the signal wires that cross the new stacks and were
+not checked for DRC.
 The trials with M8 on an 8 um pitch were solved at ``x25y25`` only.

@@ -12,43 +12,34 @@ Revision B0 is to be made by timing ECO rounds on the A0 databases at 941 ps.
 
 ![Routed top](runs/pma_top_final.png)
 
-The picture is the routed `pma_top` of its fifteenth full pass (built with the
-flow of commit 4ed7a06, die 252.9 x 633.2 um): the west strip with the context
+The picture is the routed `pma_top` of its sixteenth full pass (built with the
+flow of commit a668e14, die 252.9 x 633.2 um): the west strip with the context
 and mask macros, the column of four slices, and the fit engine at the north of
 the east strip, drawn from their abstracts, with the top's power grid and its
 M3 wiring in the strips and channels.
 
 ## Status
 
-Every level has been taken to GDS and run through sign-off in full. The slice
-and the fit engine are signed off with SIGNOFF PASS. The top is not: its
-static drop on VSS misses the top's 2% share at the worst phase of the chip's
-bump grid, and that miss stands in `signoff/pending` with its figure.
+Every level has been taken to GDS and run through sign-off in full, and
+each has a whole sign-off run with SIGNOFF PASS: the slice, the fit engine
+and, from its sixteenth full pass, the top. The project's own checks pass on
+that top and its partitions. These runs were made level by level on one build
+folder; a single `make signoff` from a clean checkout has not been run since
+the grid change. Revision B0 (941 ps) has not been made.
 
-- Top, fifteenth full pass (`runs/top_fifteenth_pass.rst`; flow of commit
-  4ed7a06, twelve threads, built from an empty build folder on a new build
-  machine) is the latest top run through sign-off. It loads SLVT for the repairs after
-  synthesis, as the partitions do. A whole sign-off run with `--record`
-  (sign-off configuration of commit 1ab53af) gave SIGNOFF OPEN: 28 checks
-  pass and `ir` is open on its pending row. Setup +17.1 ps at SS, hold
-  +10.1 ps at FF, port registers of `core_clk` within 20.7 ps of the mean;
-  electrical, DRC, LVS, the clocks and the levels pass. Timing across the
-  levels passes in both modes (setup +13.6 ps, hold +10.1 ps).
+- Top, sixteenth full pass (`runs/top_sixteenth_pass.rst`; flow of commit
+  a668e14, twelve threads) is the latest top run through sign-off. Its grid
+  has M9 straps on a 6 um pitch for each rail. A whole sign-off run with
+  `--record` (sign-off configuration of commit aaa6e67) gave SIGNOFF PASS:
+  29 checks pass. Setup +24.6 ps at SS, hold +9.8 ps at FF, port registers of
+  `core_clk` within 30.0 ps of the mean; electrical, DRC, LVS, the clocks and
+  the levels pass. Timing across the levels passes in both modes (setup
+  +13.6 ps, hold +9.8 ps).
 - Top static drop at the four bump phases (the bumps on the slices' pin line,
-  and both bump grids 25 um off in x, in y and in both): 1.42%, 1.47%, 2.05%
-  and 2.11% on VSS, and 1.19%, 1.15%, 1.80% and 1.81% on VDD. The worst,
-  2.11% (14.8 mV) on VSS with the grid 25 um off in both, is the sign-off
-  figure and a miss against 2%. The slices draw their current along one line
-  down the slice column, and with the bump columns off that line it crosses
-  about 20 um of M8.
-- Grid for the next pass: M9 straps on a 6 um pitch in place of 10 um (commit
-  a668e14; see "Grid trials" in `runs/top_fifteenth_pass.rst`). Rebuilt on
-  the fifteenth pass's layout, that grid solved 1.78% on VSS and 1.54% on VDD
-  at the worst phase. A pass with it has reached the global route (no
-  overflow, setup met on the flow's constraints, hold +9.3 ps) and has not yet
-  been routed in detail or signed off. The figures above are of
-  the 10 um grid, whose sign-off runs from commit 1ab53af, and the bump
-  sources from commit a668e14 on follow the new straps.
+  and both bump grids 25 um off in x, in y and in both): 1.12%, 1.14%, 1.72%
+  and 1.78% on VSS, and 0.95%, 1.00%, 1.53% and 1.54% on VDD, all within the
+  top's 2% share. Sign-off solves the worst phase, 25 um off in both, by
+  default, and `make pma_top-ir-phases` solves the other three.
 - Partitions (`runs/partition_slvt.rst`, `runs/slice_input_paths.rst`,
   `runs/partitions_current_flow.rst`): SLVT serves every repair after
   synthesis, both route stages end with the ECO, and the slice's input port
@@ -59,7 +50,8 @@ bump grid, and that miss stands in `signoff/pending` with its figure.
   from synthesis on each new build machine and signed off there with
   `--record`: SIGNOFF PASS every time, the slice with the same figures and the
   fit engine with the same cells and hold and setup between +0.4 and +0.7 ps
-  (latest run from the checkout of commit d6cb1f3, for the fifteenth top pass).
+  (latest run from the checkout of commit d6cb1f3, under the fifteenth and
+  sixteenth top passes).
 
 Earlier top passes, each with its record in `runs/`:
 
@@ -74,6 +66,7 @@ Earlier top passes, each with its record in `runs/`:
 | eleventh | 2329855 | setup -21.6 ps on 3 estimate bus paths (a 193 um segment at 325 ps), VSS drop 2.002% |
 | twelfth | 3ec00b7 | setup -4.0 ps on 2 estimate bus paths, IR 1.42% with the bumps on the pin line only |
 | thirteenth, fourteenth | fa33159, 4ed7a06 | SLVT in the top's repairs; each stopped before sign-off by the end of a session |
+| fifteenth | 4ed7a06 | SIGNOFF OPEN: setup +17.1 ps, static drop 2.11% on VSS at the worst bump phase with M9 on a 10 um pitch |
 
 Timing across the levels is measured by the project's own flat check on the
 final netlists and SPEF of all levels. The partitions' views leave out the
@@ -91,10 +84,11 @@ it (specification, section "Outlines at RTL freeze"):
 | `pma_fit` | 69.444 x 133.920 | 67.284 x 131.760 | 9,300 |
 | `pma_top` | 252.936 x 633.150 | 250.776 x 632.070 | 160,146 |
 
-The top's figures come from its fifteenth full pass, built with the flow of
-commit 4ed7a06 at twelve threads from an empty build folder, on partitions
-built on the same machine from the checkout of commit d6cb1f3, and run through
-sign-off with `--record` with the configuration of commit 1ab53af. The partitions' figures come from their builds with the flow of commit
+The top's figures come from its sixteenth full pass, built with the flow of
+commit a668e14 at twelve threads from the floorplan on, over the synthesis of
+the fifteenth pass and partitions built on the same machine from the checkout
+of commit d6cb1f3, and run through sign-off with `--record` with the
+configuration of commit aaa6e67. The partitions' figures come from their builds with the flow of commit
 7202b99 at four threads, signed off with `--record` at commit fde45f7; their
 views were written again with the flow of commit 851ec9e, from the same
 databases, and both have since been built again from synthesis on three new
@@ -111,18 +105,18 @@ and +0.6 ps).
 | Mutants | sign-off's bars | pass at every level (90% killed); survivors written up in the verification notes | `signoff run` mutants | b3b33ee |
 | Slice sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +12.8 ps, hold +17.1 ps, 27 checks pass, the rest not applicable; the same on each new build machine | `signoff run signoff/pma_slice.toml --record`, `runs/partitions_current_flow.rst` | 7202b99 |
 | Fit engine sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: setup +0.6 ps (+0.7, +0.6 and +0.4 ps on the earlier build machines), hold +16.8 ps, 26 checks pass, the rest not applicable | `signoff run signoff/pma_fit.toml --record`, `runs/partitions_current_flow.rst` | 7202b99 |
-| Top sign-off, routed | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, ir open on its pending row (2.11% on VSS at the worst bump phase); setup +17.1 ps at SS, hold +10.1 ps at FF | `signoff run signoff/pma_top.toml --record`, `runs/top_fifteenth_pass.rst` | 4ed7a06 (flow), 1ab53af (sign-off) |
-| Top clock tree | balanced, hold met | hold +2.8 ps at FF after the tree, +4.5 ps after the global route, +2.3 ps after routing, +3.1 ps after the ECO (flow); port registers of `core_clk` within 11.7 ps of the mean after the tree and 20.7 ps in sign-off; sign-off's clock and port register checks pass | `runs/top_fifteenth_pass.rst` | 4ed7a06 |
-| Setup at 941 ps (B0), routed | reported | slice -26.2 ps, fit engine -25.4 ps (flow, extracted); top -27.0 ps (TNS -148.7 ps) on the flow's constraints, which carry 25 ps more setup uncertainty at the partitions' clock pins | slice and fit engine of `runs/partitions_current_flow.rst`, top of `runs/top_fifteenth_pass.rst` | 7202b99, 7202b99, 4ed7a06 |
-| Timing across the levels | met in both modes | setup +13.6 ps at SS; hold +10.1 ps at FF in func and in shift | `make check-flat-timing-pma_top` on the fifteenth pass and the partitions it was built on | 4ed7a06 |
+| Top sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, the rest not applicable; setup +24.6 ps at SS, hold +9.8 ps at FF | `signoff run signoff/pma_top.toml --record`, `runs/top_sixteenth_pass.rst` | a668e14 (flow), aaa6e67 (sign-off) |
+| Top clock tree | balanced, hold met | hold +7.6 ps at FF after the tree, +9.3 ps after the global route, +0.2 ps after routing, +8.6 ps after the ECO (flow); port registers of `core_clk` within 30.0 ps of the mean in sign-off; sign-off's clock and port register checks pass | `runs/top_sixteenth_pass.rst` | a668e14 |
+| Setup at 941 ps (B0), routed | reported | slice -26.2 ps, fit engine -25.4 ps (flow, extracted); top -26.7 ps (TNS -217.8 ps) on the flow's constraints, which carry 25 ps more setup uncertainty at the partitions' clock pins | slice and fit engine of `runs/partitions_current_flow.rst`, top of `runs/top_sixteenth_pass.rst` | 7202b99, 7202b99, a668e14 |
+| Timing across the levels | met in both modes | setup +13.6 ps at SS; hold +9.8 ps at FF in func and +10.2 ps in shift | `make check-flat-timing-pma_top` on the sixteenth pass and the partitions it was built on | a668e14 |
 | Slice utilization over the rows, placed | 52% | 51.2% | own utilization check | 7202b99 |
 | Fit engine utilization over the rows, placed | 58% | 58.3% | own utilization check | 7202b99 |
-| Channels between partitions | at most 12 um | 11.83 to 11.96 um | own channel check on the routed top | 4ed7a06 |
-| Reserved M7 tracks | no top shape | none on the reserved tracks | own check on the routed top | 4ed7a06 |
-| Static IR drop | 1% per partition, 2% top at the worst bump phase | slice and fit engine pass (`signoff run` ir); top misses: 2.11% on VSS and 1.81% on VDD with both bump grids 25 um off the slices' pin line (worst of four phases; 1.42% on VSS with the bumps on the line); listed as pending | `signoff run` ir, `make pma_top-ir-phases` | 7202b99, 7202b99, 4ed7a06 |
-| SLVT share | at most 32% (20% planned) | slice 4.6%, fit engine 2.4%, top 0.5% | own check | 7202b99, 7202b99, 4ed7a06 |
-| Scan chains | every chain flushes | 33 top chains, 29,636 flops, at the routed netlists | `make pma_top-scan-shift SCAN_SOURCE=6_final` | 4ed7a06 |
-| DRC, LVS | clean | slice and fit engine clean; top: LVS clean, DRC no judged marker on the 333 of 1,664 windows that the deck draws (126,200 markers in 20 unjudged stock rules) | `signoff run` drc, lvs | 7202b99, 7202b99, 4ed7a06 |
+| Channels between partitions | at most 12 um | 11.83 to 11.96 um | own channel check on the routed top | a668e14 |
+| Reserved M7 tracks | no top shape | none on the reserved tracks | own check on the routed top | a668e14 |
+| Static IR drop | 1% per partition, 2% top at the worst bump phase | slice and fit engine pass (`signoff run` ir); top 1.78% on VSS and 1.54% on VDD with both bump grids 25 um off the slices' pin line, the worst of four phases (1.12% on VSS with the bumps on the line) | `signoff run` ir, `make pma_top-ir-phases` | 7202b99, 7202b99, a668e14 |
+| SLVT share | at most 32% (20% planned) | slice 4.6%, fit engine 2.4%, top 0.4% | own check | 7202b99, 7202b99, a668e14 |
+| Scan chains | every chain flushes | 33 top chains, 29,636 flops, at the routed netlists | `make pma_top-scan-shift SCAN_SOURCE=6_final` | a668e14 |
+| DRC, LVS | clean | slice and fit engine clean; top: LVS clean, DRC no judged marker on the 333 of 1,664 windows that the deck draws (147,190 markers in 20 unjudged stock rules) | `signoff run` drc, lvs | 7202b99, 7202b99, a668e14 |
 
 Timing rests on the SRAM macros' typical-only model with a 10% derate, so it
 is an estimate. The slice's RTL is that of the first full pass; only the
@@ -162,7 +156,7 @@ derivation are in the specification (section "Slots").
 | `constraints/` | one SDC per level and mode (`func`, `shift`) |
 | `flow/` | OpenROAD-flow-scripts settings and Tcl hooks per level |
 | `scripts/` | CI driver, floorplan check, scan shift simulation |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `signoff/` | sign-off configurations, locked limits and the top's bump sources |
 | `doc/` | specification, interface, design review, verification notes |
 | `runs/` | run records, layout pictures |
 
